@@ -1,0 +1,31 @@
+package vcb_pkg;
+
+  // sizing
+  localparam int ENGINES = 4;
+
+  // job and digest formats
+  localparam int MSG_W = 512;
+  localparam int DIGEST_W = 256;
+  localparam int LEVEL_W = 5;
+  localparam int INDEX_W = 20;
+  localparam int TAG_W = LEVEL_W + INDEX_W;
+
+  // batch height limits, as log2 of the row count
+  localparam int HEIGHT_MIN = 7;
+  localparam int HEIGHT_MAX = 20;
+
+  // tile geometry
+  localparam int TILE_COLUMNS = 16;
+  localparam int TILE_ROWS = 128;
+
+  // dispatch
+  localparam int ISSUE_SPACING = 4;
+  localparam int RESULT_ENTRIES = ENGINES + 2;
+
+  // blake2s initial vector
+  localparam logic [31:0] IV [8] = '{
+    32'h6A09E667, 32'hBB67AE85, 32'h3C6EF372, 32'hA54FF53A,
+    32'h510E527F, 32'h9B05688C, 32'h1F83D9AB, 32'h5BE0CD19
+  };
+
+endpackage
