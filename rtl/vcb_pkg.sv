@@ -22,10 +22,10 @@ package vcb_pkg;
   localparam int ISSUE_SPACING = 4;
   localparam int RESULT_ENTRIES = ENGINES + 2;
 
-  // blake2s initial vector
-  localparam logic [31:0] IV [8] = '{
-    32'h6A09E667, 32'hBB67AE85, 32'h3C6EF372, 32'hA54FF53A,
-    32'h510E527F, 32'h9B05688C, 32'h1F83D9AB, 32'h5BE0CD19
+  // blake2s initial vector, word i in bits 32i+31:32i
+  localparam logic [255:0] IV = {
+    32'h5BE0CD19, 32'h1F83D9AB, 32'h9B05688C, 32'h510E527F,
+    32'hA54FF53A, 32'h3C6EF372, 32'hBB67AE85, 32'h6A09E667
   };
 
 endpackage
