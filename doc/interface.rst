@@ -162,7 +162,8 @@ Framing errors
 
 A valid word that is not part of a well-formed frame is a framing error: a
 command word followed by an idle cycle (a lone word), or any third or later
-consecutive valid word. Such a word is never executed by any node. It is still
+consecutive valid word. In a run of three or more valid words the first two
+are taken as a frame. Such a word is never executed by any node. It is still
 forwarded, with its hop count decremented if it stood in a command's place,
 and every node that receives it sets its ``frame_error`` bit. The ring master
 sees the damaged frame return, or times out.
@@ -210,13 +211,15 @@ holds a snapshot of all of them, taken in one ``core_clk`` cycle, and renews it
 continuously by a request and acknowledge handshake between the clocks. A
 read returns the snapshot held at that moment, so busy, done, the sticky bits
 and the error count in one read always come from the same ``core_clk`` cycle.
-A snapshot is never older than 16 ``ring_clk`` cycles.
+A snapshot is never older than 16 ``ring_clk`` cycles, except in the first 5
+``ring_clk`` cycles after a ring reset ends, when a read may return the
+snapshot held before the reset.
 
 ``fresh`` falls when ``CONTROL`` is written with start, and rises when a
 snapshot arrives that was taken after that start reached the core. After
 writing start the host reads ``STATUS`` until ``fresh`` is 1; before that, the
 status of the previous batch is still shown. ``fresh`` is 0 after a ring
-reset.
+reset and rises with the first snapshot requested after the reset.
 
 Start
 ~~~~~
@@ -288,14 +291,17 @@ reset           effect
 
 A reset of one domain alone leaves the other domain running:
 
-* After a core reset alone, the ring node's next snapshot shows busy and
-  done low and ``ERRORS`` 0. A start whose handshake was still pending at the
-  ring node when the core reset was asserted is carried out once after the
-  core reset ends. A start that the ring node had already seen acknowledged
-  is lost with the abandoned batch.
-* After a ring reset alone, the core goes on with its batch. A start written
-  before the ring reset is either carried out or lost; the host reads
-  ``STATUS`` to tell which.
+* After a core reset alone, every snapshot taken after ``core_rst_n`` fell
+  shows busy and done low and ``ERRORS`` 0. A start that the core had not
+  taken when ``core_rst_n`` fell is carried out once after the core reset
+  ends. A start that the core had taken is lost with the abandoned batch if
+  the ring node sees it acknowledged, and is otherwise carried out once more
+  after the reset. The core takes no start in the first 15 ``core_clk``
+  cycles after a core reset ends, because a core reset of minimum length is
+  shorter than one ring cycle.
+* After a ring reset alone, the core goes on with its batch. With the core
+  running, a start whose ``CONTROL`` write frame was complete before
+  ``ring_rst_n`` fell is carried out; one whose frame the reset cut is lost.
 
 In the first cycle after a core reset ends, ``lde_tready`` is low until a
 batch is started, and ``dig_tvalid`` is low. In the first cycle after a ring
