@@ -260,8 +260,10 @@ before the last tile's.
 
 With ``dig_tready`` high and an engine free, a node's digest is valid on the
 digest port at most 83 cycles after its right child's digest first became
-valid there. At the top of the tree of every batch each engine is free, so
-this holds for the root and its two children there. The first leaf digest of
+valid there. At the top of the tree of every batch an engine is free when
+the right half of the tree completes, so this holds for the root and its
+right child. The root's left child is formed while the right half still
+occupies the engines and can wait for one. The first leaf digest of
 a batch is valid at most 100 cycles after the last beat of the first tile is
 accepted.
 
