@@ -1,7 +1,7 @@
 package vcb_pkg;
 
   // sizing
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 3;
 
   // job and digest formats
   localparam int MSG_W = 512;

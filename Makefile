@@ -1,0 +1,30 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_THREADS ?= 8
+SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS)
+UNIT_BENCHES = b2s_engine tree_stage front_end control
+
+.PHONY: all test test-model test-units bench mutants ci signoff own-checks clean
+
+all: test
+
+# fast checks
+test-model:
+	python3 -m unittest discover -s tests -p 'test_model.py'
+
+test-units:
+	@set -e; for unit in $(UNIT_BENCHES); do echo "== unit bench $$unit"; bash tests/unit/$$unit/run.sh; done
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff-mutants
+
+test: test-model test-units bench
+
+# what CI runs on every landing
+ci: test mutants ci-place
+
+include flow/flow.mk
