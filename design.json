@@ -61,7 +61,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=smoke"
+      "+test=smoke",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=dready",
+      "+test=errors",
+      "+test=ring",
+      "+test=status",
+      "+test=resets",
+      "+test=ring_resets"
     ],
     "timescale": "1ns/1ps"
   },
