@@ -1,0 +1,2 @@
+# supplies of the cells that synthesis, repair and scan added after the grid
+global_connect

@@ -1,0 +1,94 @@
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
+endif
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vcb/base
+FLOW_THREADS = 8
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place cts route final ci-place check-floorplan check-floorplan-fails check-constraints \
+  floorplan-size
+
+# stages, each from the database that the stage before saved
+synth:
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/1_synth.odb:
+	$(ORFS) synth
+
+floorplan: | $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/2_floorplan.odb: | $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+place: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/3_place.odb: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+cts: | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+route: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+final: | $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# outline for 46% from the synthesized netlist
+floorplan-size: | $(FLOW_RESULTS)/1_synth.odb
+	VCB_ODB=$(FLOW_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit scripts/floorplan_size.tcl
+
+# checks of the placed design
+FLOW_CHECK = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
+
+define check_constraints
+for mode in func shift; do \
+  VCB_MODE=$$mode VCB_ODB=$(FLOW_PLACED) $(FLOW_CHECK) scripts/check_constraints.tcl || exit 1; \
+done
+endef
+
+define check_floorplan
+VCB_ODB=$(FLOW_PLACED) $(FLOW_CHECK) scripts/check_floorplan.tcl
+endef
+
+# The checker must reject a copy with one macro turned to FS and one LDE pin on the north edge.
+define check_floorplan_fails
+mkdir -p $(FLOW_WORK)/check
+VCB_ODB=$(FLOW_PLACED) VCB_SPOILED_ODB=$(FLOW_WORK)/check/spoiled.odb $(FLOW_CHECK) scripts/spoil_floorplan.tcl
+! VCB_ODB=$(FLOW_WORK)/check/spoiled.odb $(FLOW_CHECK) scripts/check_floorplan.tcl
+endef
+
+check-constraints:
+	$(check_constraints)
+
+check-floorplan:
+	$(check_floorplan)
+
+check-floorplan-fails:
+	$(check_floorplan_fails)
+
+ci-place:
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+	$(ORFS) do-place
+	$(check_constraints)
+	$(check_floorplan)
+	$(check_floorplan_fails)
+	signoff run signoff/vcb.toml --early $(FLOW_PLACED) --out build/signoff-early
