@@ -13,8 +13,6 @@ module ring_node_model (
 
   logic [15:0] registers [4];
   logic [15:0] command;
-  logic [15:0] write_data;
-  logic        write_waiting;
   logic        armed;
   int          run;
 
@@ -24,7 +22,6 @@ module ring_node_model (
       out_data <= 16'd0;
       armed <= 1'b0;
       run <= 0;
-      write_waiting <= 1'b0;
       writes <= 0;
       reads <= 0;
       frame_errors <= 0;
@@ -36,13 +33,6 @@ module ring_node_model (
       out_valid <= 1'b0;
       armed <= 1'b1;
       run <= 0;
-      write_waiting <= 1'b0;
-
-      // a write commits only once the idle cycle closes its frame
-      if (write_waiting) begin
-        registers[command[1:0]] <= write_data;
-        writes <= writes + 1;
-      end
       if (armed && run == 1) begin
         frame_errors <= frame_errors + 1;
       end
@@ -58,8 +48,8 @@ module ring_node_model (
       end else if (run == 1 && command[15:11] == 5'd0) begin
         if (command[10]) begin
           out_data <= in_data;
-          write_data <= in_data;
-          write_waiting <= 1'b1;
+          registers[command[1:0]] <= in_data;
+          writes <= writes + 1;
         end else begin
           out_data <= registers[command[1:0]];
           reads <= reads + 1;
@@ -68,7 +58,6 @@ module ring_node_model (
         out_data <= in_data;
         if (run >= 2) begin
           frame_errors <= frame_errors + 1;
-          write_waiting <= 1'b0;
         end
       end
     end

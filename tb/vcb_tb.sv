@@ -33,6 +33,15 @@ module vcb_tb;
   // a snapshot is at most 16 ring cycles old, and a read returns three cycles after it executes
   localparam real STALE_LIMIT = 21.0 * RING_PERIOD;
 
+  // a read executed this many ring cycles after a snapshot-changing event sees a snapshot taken after it
+  localparam int SNAPSHOT_AGE = 17;
+
+  // a ring reset may leave the old snapshot for 5 ring cycles, and its release inside takes a few more
+  localparam int RING_RESET_SETTLE = 5 + SNAPSHOT_AGE + 3;
+
+  // no start is taken in the first 15 core cycles after a core reset, and no beat in the cycle a start is handled
+  localparam int START_HOLDOFF = 16;
+
   localparam int LEAF_LATENCY = 100;
   localparam int NODE_LATENCY = 83;
 
@@ -367,6 +376,8 @@ module vcb_tb;
   int beats_accepted = 0;
   int staged_beats = -1;
   longint tile_done_cycle [8];
+  longint core_release_cycle = -1000;
+  bit first_beat_reported = 1'b1;
 
   always @(posedge core_clk) begin : lde_source
     bit moved;
@@ -379,6 +390,14 @@ module vcb_tb;
       end
       if (done) begin
         fail("LDE beat accepted while done is high");
+      end
+      if (core_cycle - core_release_cycle < longint'(START_HOLDOFF)) begin
+        fail($sformatf("LDE beat accepted in cycle %0d after the core reset ended", core_cycle - core_release_cycle + 1));
+      end
+      if (!first_beat_reported) begin
+        first_beat_reported = 1'b1;
+        $display("first LDE beat after the core reset accepted in cycle %0d after it ended",
+                 core_cycle - core_release_cycle + 1);
       end
       if (lde_next % 1024 == 1023 && lde_next / 1024 < 8) begin
         tile_done_cycle[lde_next / 1024] = core_cycle;
@@ -599,6 +618,10 @@ module vcb_tb;
   endtask
 
   // core reset: the bench forgets the batch in the cycle the pin falls
+  realtime core_fall_time = -1.0e6;
+  realtime core_release_time = -1.0e6;
+  int beats_at_reset = 0;
+
   task automatic core_reset(input int cycles, input bit rearm);
     @(posedge core_clk);
     #(core_period * 0.3);
@@ -623,6 +646,8 @@ module vcb_tb;
   task automatic core_reset_now(input int cycles, input bit rearm);
     off_core_edge();
     core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    beats_at_reset = beats_accepted;
     sb_active = 1'b0;
     beats_allowed = 0;
     done_required = 1'b0;
@@ -632,6 +657,9 @@ module vcb_tb;
     repeat (cycles) @(posedge core_clk);
     #(core_period * 0.3);
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    core_release_time = $realtime;
+    first_beat_reported = 1'b0;
     if (verbose != 0) begin
       $display("%0.1f ns: core_rst_n rises", $realtime);
     end
@@ -876,6 +904,9 @@ module vcb_tb;
   logic [15:0] in_command = 16'd0;
   int starts_seen = 0;
   realtime start_seen_time = 0.0;
+  int start_commands_seen = 0;
+  realtime read_seen_time = 0.0;
+  realtime ring_release_time = -1.0e6;
 
   always @(posedge ring_clk) begin : ring_monitor
     if (ring_judging) begin
@@ -897,7 +928,13 @@ module vcb_tb;
         end else if (ring_idle_seen) begin
           if (in_run == 0) begin
             in_command = n2_data;
-          end else if (in_run == 1 && in_command == command_word(1, 1'b1, REG_CONTROL) && n2_data[0]) begin
+            if (n2_data == command_word(1, 1'b1, REG_CONTROL)) begin
+              start_commands_seen++;
+            end
+          end else if (in_run == 1 && in_command[15:10] == 6'd0) begin
+            read_seen_time = $realtime;
+          end
+          if (in_run == 1 && in_command == command_word(1, 1'b1, REG_CONTROL) && n2_data[0]) begin
             starts_seen++;
             start_seen_time = $realtime;
             if (verbose != 0) begin
@@ -1031,11 +1068,14 @@ module vcb_tb;
         repeat (4) @(posedge core_clk);
         #(core_period * 0.3);
         core_rst_n = 1'b1;
+        core_release_cycle = core_cycle;
+        core_release_time = $realtime;
       end
       begin
         repeat (4) @(posedge ring_clk);
         #1.0;
         ring_rst_n = 1'b1;
+        ring_release_time = $realtime;
         repeat (2) @(posedge ring_clk);
         #1.0;
         node_rst_n = 1'b1;
@@ -1044,14 +1084,23 @@ module vcb_tb;
     repeat (4) @(posedge ring_clk);
     expect_register(REG_HEIGHT, 16'hFFFF, 16'd7, "HEIGHT after reset");
     expect_register(REG_CONTROL, 16'hFFFF, 16'd0, "CONTROL after reset");
-    expect_register(REG_STATUS, 16'hFFFF, 16'd0, "STATUS after reset");
+    expect_register(REG_STATUS, 16'hFF7F, 16'd0, "STATUS after reset");
     expect_register(REG_ERRORS, 16'hFFFF, 16'd0, "ERRORS after reset");
     check(!done && !dig_tvalid && !lde_tready, "ports not idle after reset");
+
+    // fresh rises with the first snapshot requested after the ring reset
+    ring_settle();
+    expect_register(REG_STATUS, 16'hFFFF, 16'h0080, "STATUS once the snapshot is renewed after reset");
   endtask
 
-  // latency bounds of an idle tree with dig_tready high
+  task automatic ring_settle();
+    while ($realtime < ring_release_time + real'(RING_RESET_SETTLE) * RING_PERIOD) begin
+      @(posedge ring_clk);
+    end
+  endtask
 
-  function automatic void check_latency(input int k);
+  // latency bounds with dig_tready high, for the root's left child only where every engine is free for it
+  function automatic void check_latency(input int k, input bit left_engine_free);
     longint leaf;
     longint node;
     int parent;
@@ -1070,6 +1119,11 @@ module vcb_tb;
       right = level_base[levels[i] - 1] + 2 * indices[i] + 1;
       node = valid_cycle[parent] - valid_cycle[right];
       $display("latency: level %0d index %0d valid %0d cycles after its right child", levels[i], indices[i], node);
+      if (i == 1 && !left_engine_free) begin
+        check(valid_seen[parent] && valid_seen[right], $sformatf("level %0d index %0d or its right child never valid",
+                                                                 levels[i], indices[i]));
+        continue;
+      end
       check(valid_seen[parent] && valid_seen[right] && node <= NODE_LATENCY,
             $sformatf("level %0d index %0d valid %0d cycles after its right child, limit %0d",
                       levels[i], indices[i], node, NODE_LATENCY));
@@ -1097,7 +1151,7 @@ module vcb_tb;
     arm_lde(case_k);
     start_batch(case_k);
     finish_batch(80000);
-    check_latency(case_k);
+    check_latency(case_k, 1'b0);
 
     // window between the second tile's last leaf and the last tile's first leaf
     first = -1;
@@ -1145,7 +1199,7 @@ module vcb_tb;
     lde_from_case();
     arm_lde(case_k);
     finish_batch(20000);
-    check_latency(7);
+    check_latency(7, 1'b0);
     check(beats_accepted == 0, "beats of the next batch taken before its start");
 
     expect_batch(case_k);
@@ -1160,7 +1214,7 @@ module vcb_tb;
     repeat (50) @(posedge core_clk);
     lde_pause_at = -1;
     finish_batch(30000);
-    check_latency(case_k);
+    check_latency(case_k, 1'b1);
   endtask
 
   task automatic test_stalls();
@@ -1227,7 +1281,7 @@ module vcb_tb;
     arm_lde(case_k);
     start_batch(case_k);
     finish_batch(20000);
-    check_latency(case_k);
+    check_latency(case_k, 1'b0);
     expect_register(REG_STATUS, 16'h00FF, 16'h0086, "STATUS after the error batch");
 
     // lde_tlast wrong on three beats; data still go by the counted positions
@@ -1300,7 +1354,7 @@ module vcb_tb;
     check(value == 16'h1105, $sformatf("read at position 5 returned %h", value));
     expect_register(REG_HEIGHT, 16'hFFFF, 16'd9, "HEIGHT after frames for other positions");
     expect_register(REG_CONTROL, 16'hFFFF, 16'd0, "CONTROL after starts at other positions");
-    expect_register(REG_STATUS, 16'hFFFF, 16'd0, "STATUS after starts at other positions");
+    expect_register(REG_STATUS, 16'hFFFF, 16'h0080, "STATUS after starts at other positions");
     check(node_writes[4] == writes_before[4] + 2, "node 4 missed its frames");
 
     // command bits 9:2 are ignored
@@ -1322,31 +1376,37 @@ module vcb_tb;
           $sformatf("lone word returned as %0d words, first %h", reply.length, reply.w0));
     check(node_frame_errors[4] == errors_before[4] + 1 && node_frame_errors[5] == errors_before[5] + 1,
           "nodes after the block did not see the lone word");
-    expect_register(REG_STATUS, 16'h00FF, 16'h0040, "STATUS after a lone word");
+    expect_register(REG_STATUS, 16'h00FF, 16'h00C0, "STATUS after a lone word");
     expect_register(REG_HEIGHT, 16'hFFFF, 16'd8, "HEIGHT after a lone word");
 
     // frame_error clears on a write of 1 only
     dut_write(REG_STATUS, 16'h0000);
-    expect_register(REG_STATUS, 16'h00FF, 16'h0040, "STATUS after writing 0");
+    expect_register(REG_STATUS, 16'h00FF, 16'h00C0, "STATUS after writing 0");
     dut_write(REG_STATUS, 16'h0040);
-    expect_register(REG_STATUS, 16'h00FF, 16'h0000, "STATUS after writing 1 to frame_error");
+    expect_register(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after writing 1 to frame_error");
 
-    // three words: the write is not carried out
+    // three words: the first two are a frame and the write is carried out, the third is a framing error
+    for (int position = 1; position <= RING_NODES; position++) begin
+      errors_before[position] = node_frame_errors[position];
+    end
     ring_words(3, command_word(DUT_POSITION, 1'b1, REG_HEIGHT), 16'd11, 16'h5A5A, 16'd0, reply, got);
     check(got && reply.length == 3'd3 && reply.w0 == returned_command(command_word(DUT_POSITION, 1'b1, REG_HEIGHT)) &&
           reply.w1 == 16'd11 && reply.w2 == 16'h5A5A,
           $sformatf("three-word run returned %0d words %h %h %h", reply.length, reply.w0, reply.w1, reply.w2));
-    expect_register(REG_STATUS, 16'h00FF, 16'h0040, "STATUS after a three-word run");
-    expect_register(REG_HEIGHT, 16'hFFFF, 16'd8, "HEIGHT after a three-word run");
+    check(node_frame_errors[4] == errors_before[4] + 1 && node_frame_errors[5] == errors_before[5] + 1,
+          "nodes after the block did not see the third word of a three-word run");
+    expect_register(REG_STATUS, 16'h00FF, 16'h00C0, "STATUS after a three-word run");
+    expect_register(REG_HEIGHT, 16'hFFFF, 16'd11, "HEIGHT after a three-word run");
     dut_write(REG_STATUS, 16'h0040);
 
-    // four words: the second pair looks like a frame for the block and must not run
+    // four words: the first pair is a read at position 1, and the second pair looks like a frame for the block
     ring_words(4, command_word(1, 1'b0, 1), 16'd0, command_word(1, 1'b1, REG_HEIGHT), 16'd14, reply, got);
     check(got && reply.length == 3'd4, $sformatf("four-word run returned %0d words", reply.length));
-    expect_register(REG_HEIGHT, 16'hFFFF, 16'd8, "HEIGHT after a four-word run");
-    expect_register(REG_STATUS, 16'h00FF, 16'h0040, "STATUS after a four-word run");
+    check(reply.w1 == 16'h1101, $sformatf("read in the first two words of a four-word run returned %h", reply.w1));
+    expect_register(REG_HEIGHT, 16'hFFFF, 16'd11, "HEIGHT after a four-word run");
+    expect_register(REG_STATUS, 16'h00FF, 16'h00C0, "STATUS after a four-word run");
     dut_write(REG_STATUS, 16'h0040);
-    expect_register(REG_STATUS, 16'h00FF, 16'h0000, "STATUS after clearing frame_error");
+    expect_register(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after clearing frame_error");
 
     // frames back to back with one idle cycle between
     ring_quiet();
@@ -1446,11 +1506,24 @@ module vcb_tb;
     end
   endtask
 
+  // read CONTROL until the start handshake has closed
+  task automatic wait_pending_clear(input string what);
+    logic [15:0] control;
+    control = 16'hFFFF;
+    for (int reads = 0; reads < 20 && control != 16'd0; reads++) begin
+      dut_read(REG_CONTROL, control);
+    end
+    check(control == 16'd0, $sformatf("%s: CONTROL still reads %h", what, control));
+  endtask
+
   // core reset while a start handshake is open; returns whether the start was carried out
   task automatic reset_in_handshake(input int offset, input bit with_read, output bit carried, output int pending);
     logic [15:0] status;
     ring_frame_t reply;
     int seen;
+    realtime pending_time;
+    string taken;
+    string result;
 
     load_random(7, 0);
     expect_batch(7);
@@ -1471,42 +1544,125 @@ module vcb_tb;
     #(start_seen_time + real'(offset) * RING_PERIOD + 0.5 + 3.0 * real'($urandom_range(100)) / 100.0 - $realtime);
 
     // at offset 1 the reset is held long enough to read the pending bit through it
+    pending = -1;
+    pending_time = 0.0;
     if (offset == 1 && !with_read) begin
       fork
         core_reset_now(120, 1'b1);
         begin
           dut_read(REG_CONTROL, status);
+          pending = int'(status[0]);
+          pending_time = read_seen_time;
           $display("CONTROL reads %h during a core reset that fell one ring cycle after the start", status);
         end
       join
     end else begin
       core_reset_now(4, 1'b1);
     end
+    taken = (beats_at_reset > 0) ? $sformatf("taken (%0d beats)", beats_at_reset) : "not seen taken";
 
     // either outcome may follow, so the bench accepts the batch again after the reset
     beats_allowed = 1024;
     sb_begin(7);
     repeat (40) @(posedge ring_clk);
     ring_quiet();
-    pending = -1;
     if (with_read) begin
       check(rx_frames.size() == 2, $sformatf("%0d of 2 frames returned around the core reset", rx_frames.size()));
       if (rx_frames.size() == 2) begin
         reply = rx_frames[1];
         pending = int'(reply.w1[0]);
+        pending_time = read_seen_time;
       end
     end
     rx_frames.delete();
     dut_read(REG_STATUS, status);
     carried = status[ST_BUSY];
+    result = carried ? "carried out" : "lost";
+    $display("core reset %0d ring cycles after the start: start %s before the reset, pending bit %s, %s", offset, taken,
+             (pending < 0) ? "not read" : $sformatf("%0d", pending), result);
     if (!carried) begin
       check(!status[ST_DONE] && beats_accepted == 0,
             $sformatf("start lost in the core reset, yet STATUS %h and %0d beats taken", status, beats_accepted));
       sb_active = 1'b0;
     end
-    if (pending == 1) begin
-      check(carried, "start read as pending in the ring cycle the core reset fell was lost");
+
+    // a closed handshake before the core may take a start again means the core took this one before the reset
+    if (pending == 0 && pending_time < core_release_time + real'(START_HOLDOFF) * core_period) begin
+      check(!carried, "start acknowledged at the ring node before the core reset ended was carried out again");
     end
+  endtask
+
+  // a start that reaches the block after core_rst_n fell is carried out exactly once after the reset
+  task automatic start_in_core_reset(input int cycles, input bit whole_frame_inside);
+    logic [15:0] status;
+    int seen;
+    int commands;
+    bit frame_in_reset;
+    string result;
+
+    load_random(7, 0);
+    expect_batch(7);
+    arm_lde(7);
+    ring_quiet();
+    dut_write(REG_HEIGHT, 16'd7);
+    staged_beats = 1024;
+    seen = starts_seen;
+    commands = start_commands_seen;
+    if (whole_frame_inside) begin
+      fork
+        core_reset_now(cycles, 1'b1);
+        begin
+          repeat (2) @(posedge ring_clk);
+          dut_write(REG_CONTROL, 16'd1);
+          frame_in_reset = !core_rst_n;
+        end
+      join
+      check(frame_in_reset, "start frame not complete inside the core reset");
+    end else begin
+      // the reset falls between the command word and the data word at the block
+      push_frame(command_word(DUT_POSITION, 1'b1, REG_CONTROL), 16'd1);
+      wait (start_commands_seen != commands);
+      #(0.5 + 2.5 * real'($urandom_range(100)) / 100.0);
+      check(starts_seen == seen, "start data word reached the block before the core reset fell");
+      core_reset_now(cycles, 1'b1);
+    end
+    sb_begin(7);
+    wait (starts_seen != seen);
+    repeat (40) @(posedge ring_clk);
+    ring_quiet();
+    dut_read(REG_STATUS, status);
+    result = status[ST_BUSY] ? "carried out" : "lost";
+    $display("start reaching the block during a core reset of %0d cycles: %s", cycles, result);
+    check(status[ST_BUSY], $sformatf("start written after core_rst_n fell was not carried out, STATUS %h", status));
+    finish_batch(20000);
+    expect_register(REG_STATUS, 16'h00FF, 16'h0082, "STATUS after a start written in a core reset");
+    load_random(7, 0);
+    arm_lde(7);
+    repeat (300) @(posedge core_clk);
+    check(beats_accepted == 0, "a second batch ran from one start written in a core reset");
+  endtask
+
+  // snapshots taken after core_rst_n fell show neither busy nor done, and no error count
+  task automatic read_through_core_reset(input realtime end_time);
+    logic [15:0] value;
+    int judged;
+    judged = 0;
+    while ($realtime < end_time) begin
+      dut_read(REG_STATUS, value);
+      if (read_seen_time >= core_fall_time + real'(SNAPSHOT_AGE) * RING_PERIOD) begin
+        judged++;
+        check(value[ST_BUSY] == 1'b0 && value[ST_DONE] == 1'b0,
+              $sformatf("STATUS %h read %0.1f ns after core_rst_n fell", value, read_seen_time - core_fall_time));
+      end
+      dut_read(REG_ERRORS, value);
+      if (read_seen_time >= core_fall_time + real'(SNAPSHOT_AGE) * RING_PERIOD) begin
+        judged++;
+        check(value == 16'd0,
+              $sformatf("ERRORS %h read %0.1f ns after core_rst_n fell", value, read_seen_time - core_fall_time));
+      end
+    end
+    $display("%0d snapshot reads judged after core_rst_n fell", judged);
+    check(judged > 0, "no snapshot read late enough after core_rst_n fell");
   endtask
 
   task automatic test_resets();
@@ -1515,6 +1671,7 @@ module vcb_tb;
     int pending;
     int offset;
     int offsets [11];
+    int lengths [3];
     string outcomes;
     string result;
 
@@ -1538,6 +1695,7 @@ module vcb_tb;
         repeat (5) @(posedge ring_clk);
         dut_read(REG_HEIGHT, status);
         check(status == 16'd7, $sformatf("HEIGHT read during a core reset gives %h", status));
+        read_through_core_reset(core_fall_time + 50.0 * RING_PERIOD);
       end
     join
     repeat (30) @(posedge ring_clk);
@@ -1558,9 +1716,6 @@ module vcb_tb;
       if (pending >= 0) begin
         outcomes = {outcomes, $sformatf("(pending %0d)", pending)};
       end
-      if (offset == 1) begin
-        check(carried, "start pending at the ring node when the core reset fell one ring cycle after it was lost");
-      end
       if (carried && trial == 1) begin
         finish_batch(20000);
         expect_register(REG_STATUS, 16'h00FF, 16'h0082, "STATUS after a start carried over a core reset");
@@ -1569,12 +1724,21 @@ module vcb_tb;
         repeat (300) @(posedge core_clk);
         check(beats_accepted == 0, "a second batch ran from one start");
       end else if (carried) begin
+        // once the ring node has seen the start acknowledged, a core reset loses it
         wait_digests(8, 4000);
+        wait_pending_clear("handshake of a running batch");
         core_reset(4, 1'b0);
         repeat (30) @(posedge ring_clk);
+        expect_register(REG_STATUS, 16'h0003, 16'h0000, "STATUS after a core reset abandoned an acknowledged start");
       end
     end
     $display("start handshake under core reset, ring cycle and outcome:%s", outcomes);
+
+    // starts that reach the block after core_rst_n fell
+    lengths = '{4, 40, 200};
+    for (int trial = 0; trial < 3; trial++) begin
+      start_in_core_reset(lengths[trial], trial == 2);
+    end
 
     // both resets together at their minimum length from a random point of traffic
     load_random(7, 10);
@@ -1586,7 +1750,7 @@ module vcb_tb;
     repeat ($urandom_range(2500, 300)) @(posedge core_clk);
     both_resets();
     repeat (30) @(posedge ring_clk);
-    expect_register(REG_STATUS, 16'h00FF, 16'h0000, "STATUS after both resets");
+    expect_register(REG_STATUS, 16'h00FF, 16'h0080, "STATUS after both resets");
     expect_register(REG_ERRORS, 16'hFFFF, 16'd0, "ERRORS after both resets");
     expect_register(REG_CONTROL, 16'hFFFF, 16'd0, "CONTROL after both resets");
     check(beats_accepted == 0 && !done, "LDE beat taken or done high after both resets");
@@ -1612,6 +1776,8 @@ module vcb_tb;
     ring_rst_n = 1'b0;
     if (with_core) begin
       core_rst_n = 1'b0;
+      core_fall_time = $realtime;
+      beats_at_reset = beats_accepted;
       sb_active = 1'b0;
       beats_allowed = 0;
       done_required = 1'b0;
@@ -1623,6 +1789,9 @@ module vcb_tb;
           repeat (4) @(posedge core_clk);
           #(core_period * 0.3);
           core_rst_n = 1'b1;
+          core_release_cycle = core_cycle;
+          core_release_time = $realtime;
+          first_beat_reported = 1'b0;
           lde_rearm = 1'b1;
         end
       end
@@ -1635,6 +1804,7 @@ module vcb_tb;
         repeat (2) @(posedge ring_clk);
         #1.0;
         ring_rst_n = 1'b1;
+        ring_release_time = $realtime;
       end
     join
     repeat (40) @(posedge ring_clk);
@@ -1665,6 +1835,11 @@ module vcb_tb;
     logic [15:0] status;
     ring_frame_t reply;
     bit got;
+    int seen;
+    int commands;
+    string frame;
+    string result;
+    bit carried;
 
     ring_words(1, command_word(DUT_POSITION, 1'b0, REG_STATUS), 16'd0, 16'd0, 16'd0, reply, got);
     load_random(8, 10);
@@ -1676,17 +1851,20 @@ module vcb_tb;
     lde_gap_percent = 20;
     dready_percent = 70;
 
-    // frame_error, fresh and HEIGHT fall with a ring reset on a quiet ring
+    // frame_error, fresh and HEIGHT fall with a ring reset on a quiet ring, and fresh rises again
     ring_quiet();
     #1.0;
     ring_rst_n = 1'b0;
     repeat (4) @(posedge ring_clk);
     #1.0;
     ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
     repeat (4) @(posedge ring_clk);
-    expect_register(REG_STATUS, 16'h00C1, 16'h0001, "STATUS after a ring reset on a quiet ring");
+    expect_register(REG_STATUS, 16'h0041, 16'h0001, "STATUS after a ring reset on a quiet ring");
     expect_register(REG_HEIGHT, 16'hFFFF, 16'd7, "HEIGHT after a ring reset on a quiet ring");
     expect_register(REG_CONTROL, 16'hFFFF, 16'd0, "CONTROL after a ring reset on a quiet ring");
+    ring_settle();
+    expect_register(REG_STATUS, 16'h00C1, 16'h0081, "STATUS once the snapshot is renewed after a ring reset");
 
     // the ring reset falls in each cycle around one frame for the block
     for (int edges = 1; edges <= 7; edges++) begin
@@ -1694,31 +1872,49 @@ module vcb_tb;
       rx_frames.delete();
       push_frame(command_word(DUT_POSITION, 1'b1, REG_HEIGHT), 16'd12);
       ring_reset_with_followup(edges, 1'b0, command_word(DUT_POSITION, 1'b1, REG_HEIGHT));
-      expect_register(REG_STATUS, 16'h0081, 16'h0001, "STATUS during the batch after a ring reset");
+      expect_register(REG_STATUS, 16'h0081, 16'h0081, "STATUS during the batch after a ring reset");
     end
 
     // the core goes on with its batch
     finish_batch_after_ring_reset();
 
-    // a start cut by a ring reset is either carried out or lost
-    load_random(7, 0);
-    expect_batch(7);
-    arm_lde(7);
-    dut_write(REG_HEIGHT, 16'd7);
-    staged_beats = 1024;
-    sb_begin(7);
-    ring_quiet();
-    push_frame(command_word(DUT_POSITION, 1'b1, REG_CONTROL), 16'd1);
-    ring_reset_with_followup(6, 1'b0, command_word(DUT_POSITION, 1'b1, REG_CONTROL));
-    repeat (30) @(posedge ring_clk);
-    dut_read(REG_STATUS, status);
-    if (status[ST_BUSY] || beats_accepted != 0) begin
-      $display("start cut by the ring reset: carried out");
-      finish_batch_after_ring_reset();
-    end else begin
-      $display("start cut by the ring reset: lost");
-      check(status[ST_DONE] && !status[ST_FRESH], $sformatf("STATUS %h after a start lost to a ring reset", status));
-      sb_active = 1'b0;
+    // with the core idle, a start is carried out exactly when its frame was complete before the ring reset fell
+    for (int edges = 2; edges <= 6; edges++) begin
+      load_random(7, 0);
+      expect_batch(7);
+      arm_lde(7);
+      dut_write(REG_HEIGHT, 16'd7);
+      staged_beats = 1024;
+      sb_begin(7);
+      ring_quiet();
+      seen = starts_seen;
+      commands = start_commands_seen;
+      push_frame(command_word(DUT_POSITION, 1'b1, REG_CONTROL), 16'd1);
+      ring_reset_with_followup(edges, 1'b0, command_word(DUT_POSITION, 1'b1, REG_CONTROL));
+      if (starts_seen != seen) begin
+        frame = "complete";
+      end else if (start_commands_seen != commands) begin
+        frame = "cut after its command";
+      end else begin
+        frame = "not yet at the block";
+      end
+      repeat (30) @(posedge ring_clk);
+      dut_read(REG_STATUS, status);
+      carried = status[ST_BUSY] || beats_accepted != 0;
+      result = carried ? "carried out" : "lost";
+      $display("start with the ring reset %0d edges after it left the host: frame %s, start %s", edges, frame, result);
+      if (starts_seen != seen) begin
+        check(carried, $sformatf("start whose frame was complete before ring_rst_n fell was lost, STATUS %h", status));
+      end else begin
+        check(!carried, "start whose frame the ring reset cut was carried out");
+        check(status[ST_DONE] && status[ST_FRESH] && !status[ST_BUSY],
+              $sformatf("STATUS %h after a start lost to a ring reset", status));
+      end
+      if (carried) begin
+        finish_batch_after_ring_reset();
+      end else begin
+        sb_active = 1'b0;
+      end
     end
   endtask
 
@@ -1727,7 +1923,7 @@ module vcb_tb;
     wait_root(60000);
     repeat (24) @(posedge ring_clk);
     dut_read(REG_STATUS, status);
-    check(status[ST_DONE] && !status[ST_BUSY] && !status[ST_FRESH] && status[ST_ELEMENT] == expected_element_error,
+    check(status[ST_DONE] && !status[ST_BUSY] && status[ST_FRESH] && status[ST_ELEMENT] == expected_element_error,
           $sformatf("STATUS %h after a batch that outlived a ring reset", status));
     expect_register(REG_ERRORS, 16'hFFFF, 16'(expected_errors), "ERRORS after a batch that outlived a ring reset");
   endtask
@@ -1759,8 +1955,8 @@ module vcb_tb;
       "errors": watchdog_cycles = 40000;
       "ring": watchdog_cycles = 40000;
       "status": watchdog_cycles = 60000;
-      "resets": watchdog_cycles = 120000;
-      "ring_resets": watchdog_cycles = 60000;
+      "resets": watchdog_cycles = 250000;
+      "ring_resets": watchdog_cycles = 150000;
       default: watchdog_cycles = 1000;
     endcase
 
