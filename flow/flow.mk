@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan check-floorplan-fails check-constraints \
+.PHONY: synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-fails check-constraints \
   floorplan-size
 
 # stages, each from the database that the stage before saved
@@ -40,11 +40,17 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-route: | $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-route
+grt: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+route: | $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish

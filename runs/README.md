@@ -1,0 +1,8 @@
+# Runs
+
+Each run that decided something has a record beside this table. Slacks are at
+the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise.
+
+| run | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC | std-cell area (um2) | record |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| r01 | detailed placement | +12.9 | 0 | -13.1 (ideal clocks, before hold repair) | not routed | not routed | 7,564 | [r01](r01_first_placement.rst) |
