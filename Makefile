@@ -24,7 +24,8 @@ mutants:
 
 test: test-model test-units bench
 
-# what CI runs on every landing
+# model tests, unit benches, the sign-off bench, mutants, and the flow to placement with its checks
 ci: test mutants ci-place
+	@echo "ci: 5 passed, 0 failed"
 
 include flow/flow.mk

@@ -26,5 +26,5 @@ if "$build/obj/tb_b2s_engine" +verilator+quiet +vectors="$vectors" +flip_expecte
   echo "FAIL: the bench passed with a wrong expected digest"
   exit 1
 fi
-grep -E "digest|passed" "$build/negative.log"
+grep -E "digest|passed" "$build/negative.log" | sed 's/^/  negative run: /'
 echo "negative check: the bench failed as required"

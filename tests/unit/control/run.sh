@@ -43,7 +43,7 @@ if run "$seed" +plant=1 > "$build/negative.log" 2>&1; then
   echo "FAIL: the bench passed with a wrong expectation"
   exit 1
 fi
-grep -E "^FAIL|passed" "$build/negative.log"
+grep -E "^FAIL|passed" "$build/negative.log" | sed 's/^/  negative run: /'
 echo "negative check: the bench failed as required"
 
 echo "error count proof"

@@ -34,7 +34,7 @@ if run +plant_bad_expectation=3 > "$build/negative.log" 2>&1; then
   echo "FAIL: the bench passed with a wrong expected leaf"
   exit 1
 fi
-grep -E "^cycle|passed" "$build/negative.log" | head -n 2
+grep -E "^cycle|passed" "$build/negative.log" | head -n 2 | sed 's/^/  negative run: /'
 echo "negative check: the bench failed as required"
 
 status=0

@@ -32,5 +32,5 @@ if "$build/obj/tb_tree_stage" +only=height7 +swap_expected > "$build/negative.lo
   exit 1
 fi
 grep -m 3 "wrong message" "$build/negative.log" || true
-grep -E "^[0-9]+ passed, [0-9]+ failed" "$build/negative.log"
+grep -E "^[0-9]+ passed, [0-9]+ failed" "$build/negative.log" | sed 's/^/  negative run: /'
 echo "negative check: the bench failed as required"
