@@ -5,7 +5,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS)
 UNIT_BENCHES = b2s_engine tree_stage front_end control
 
-.PHONY: all test test-model test-units bench mutants ci signoff own-checks clean
+.PHONY: all test test-model test-units bench mutants ci signoff own-checks check-vt check-vt-fails
 
 all: test
 
@@ -24,8 +24,21 @@ mutants:
 
 test: test-model test-units bench
 
-# model tests, unit benches, the sign-off bench, mutants, and the flow to placement with its checks
-ci: test mutants ci-place
-	@echo "ci: 5 passed, 0 failed"
+# model tests, unit benches, the sign-off bench, mutants, the flow to placement with its checks, and the reset check
+ci: test mutants ci-place check-reset-x check-reset-x-fails
+	@echo "ci: 6 passed, 0 failed"
+
+# the project's own checks of the built block, each also shown to fail on a bad input
+VT_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+
+check-vt:
+	VCB_ODB=$(VT_ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+check-vt-fails:
+	! VCB_VT_LIMIT=5 VCB_ODB=$(VT_ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+own-checks: check-floorplan check-floorplan-fails check-vt check-vt-fails check-scan check-scan-fails \
+  check-reset-x check-reset-x-fails check-congestion check-congestion-fails
 
 include flow/flow.mk
+include scripts/checks.mk

@@ -279,7 +279,9 @@ table lists, from any state.
 reset           effect
 =============== ===============================================================
 ``core_rst_n``  ``lde_tready``, ``dig_tvalid`` and ``done`` fall in the cycle
-                the pin falls and stay low until the reset ends. The running
+                the pin falls and stay low until the reset ends, and
+                ``dig_tlast`` is low from the first clock edge of the
+                reset. The running
                 batch is abandoned: the tile buffer, the hash engines, the
                 tree and the digest queue are emptied, ``busy``, ``done``,
                 the sticky bits and ``ERRORS`` are cleared. No transfer

@@ -113,11 +113,18 @@ module digest_tx
     if (queue_empty) begin
       dig_tdata <= in_digest;
       dig_tuser <= in_tag;
-      dig_tlast <= in_last;
     end else begin
       dig_tdata <= head_digest;
       dig_tuser <= head_tag;
-      dig_tlast <= head_last;
+    end
+  end
+
+  // dig_tlast is a control output, so it is reset like dig_tvalid and kept off the gated clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dig_tlast <= 1'b0;
+    end else if (out_load) begin
+      dig_tlast <= queue_empty ? in_last : head_last;
     end
   end
 
