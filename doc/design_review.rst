@@ -49,8 +49,8 @@ First review
      - Two-word frames with an idle cycle between, lone and extra words are
        framing errors and never executed, and a node forwards nothing after
        its reset until it has seen an idle cycle.
-     - ``test=resets`` (ring reset in each cycle of a frame); control unit
-       bench
+     - ``test=ring_resets`` (ring reset in each cycle around a frame);
+       control unit bench
    * - DR-5
      - A window bounded between transfers holds D digests in D+1 gaps and
        reads 160.1 to 160.4 cycles per row against the goal of 160.
@@ -63,7 +63,7 @@ First review
        ``ENGINES`` node jobs, which one node former cannot hold.
      - high
      - A node-job queue of ``ENGINES`` whole entries in ``tree_stage``.
-     - ``test=stall_phases`` (200-cycle stalls at every phase of a 20-cycle
+     - ``test=dready`` (200-cycle stalls at every phase of the dispatch
        period); tree unit bench with an overflow assertion
    * - DR-7
      - Through a FIFO without bypass a leaf takes 84 cycles, and a node whose
@@ -72,7 +72,8 @@ First review
      - Bypass the FIFO when empty, read the left child in the right child's
        last step. The issue spacing of the second review replaces the write
        buffer.
-     - ``test=latency`` (bounds of doc/interface.rst); tree unit bench
+     - latency checks of doc/interface.rst in ``test=workload``,
+       ``test=smoke`` and ``test=errors``; tree unit bench
    * - DR-8
      - A 4,096-row batch with every element bad gives 65,536 errors and
        reads 0.
@@ -88,13 +89,14 @@ First review
      - medium
      - Asynchronous assertion and synchronous release, and the four handshake
        outputs gated by the synchronized reset.
-     - ``test=resets``; four-state reset simulation
+     - ``test=resets``, ``test=ring_resets``; four-state reset simulation
+       (``make check-reset-x``)
    * - DR-10
      - On separate synchronizers, busy and done can be read as 0 and 0 at the
        end of a batch.
      - medium
      - Status and error count cross together in one snapshot.
-     - ``test=status`` (status polled every ring cycle)
+     - ``test=status`` (status polled at every ring-cycle offset)
    * - DR-11
      - Feeding the first step's message word from the job bus adds about
        145 ps to the add-step loop.
@@ -109,7 +111,8 @@ First review
      - medium
      - Overwriting models of both, named as the macros' models in the
        sign-off configuration.
-     - ``test=workload`` (eight tiles, each half reused); gate-level runs
+     - ``test=workload`` (eight tiles, each half reused); front-end unit
+       bench; gate-level runs of the sign-off (not run yet)
    * - DR-13
      - ``{left, right}`` in concatenation notation puts the left child in the
        upper words.
@@ -146,8 +149,8 @@ taken into the specification, the model and the test plan as below.
      - high
      - At most one issue every four cycles. The read and the write of the
        pending SRAM then never meet, and the write buffer is not needed.
-     - ``test=stall_phases`` (release with both siblings queued); tree unit
-       bench assertions
+     - ``test=dready`` (release with both siblings queued); tree unit bench
+       assertions
    * - R2-2
      - A read replaces the data word in the next ring cycle, long before a
        snapshot requested by that read can return, so a read after a start

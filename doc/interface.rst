@@ -252,7 +252,7 @@ Throughput and latency
 With ``ENGINES`` hash engines the block completes one compression every
 ``80 / ENGINES`` cycles in steady state. A row costs a leaf and, on average,
 one node, so with the LDE source never idle and ``dig_tready`` held high a row
-takes ``160 / ENGINES`` cycles, 40 at four engines. It is measured on a batch
+takes ``160 / ENGINES`` cycles, 53.3 at three engines. It is measured on a batch
 of at least 2^10 rows as ``cycles_per_row = 2 (t[N+M] - t[N]) / M``, where
 ``t[i]`` is the cycle of the batch's i-th digest transfer, ``M`` is a multiple
 of ``ENGINES``, and both transfers lie after the second tile's leaves and

@@ -46,31 +46,40 @@ Units
 -----
 
 One module per file. SRAMs, clock gates, synchronizers and the test clock mux
-sit behind wrappers.
+sit behind wrappers. The cell counts are those of the first synthesis at three
+engines (run r01), with each unit's wrappers and submodules included.
 
-================== ======================================================
-unit               function
-================== ======================================================
-``lde_rx``         input registers, two-entry skid buffer, beat and column
-                   counters, leaf-stage element rules, error and TLAST events
-``tile_buffer``    eight ``fakeram_256x64`` in halves A and B, write
+================== ====================================================== ========
+unit               function                                               cells
+================== ====================================================== ========
+``lde_rx``         input registers, two-entry skid buffer, beat and        885
+                   column counters, leaf-stage element rules, error and
+                   TLAST events
+``tile_buffer``    eight ``fakeram_256x64`` in halves A and B, write       3,294
                    addressing, row gather
-``leaf_pack``      assembles each row's 16 elements into a 512-bit leaf,
+``leaf_pack``      assembles each row's 16 elements into a 512-bit leaf,   2,370
                    two-leaf queue
-``job_dispatch``   issue rules, 512-bit job bus, result credits
-``b2s_engine``     BLAKE2s compression with four G lanes, 80 cycles a block;
-                   ``ENGINES`` copies
-``tree_stage``     pending left children in one ``fakeram7_64x256``, node
+``job_dispatch``   issue rules, 512-bit job bus, result credits            2,320
+``b2s_engine``     BLAKE2s compression with four G lanes, 80 cycles a      9,200
+                   block; ``ENGINES`` copies                               each
+``tree_stage``     pending left children in one ``fakeram7_64x256``, node  6,173
                    former, node-job queue of ``ENGINES`` entries
-``digest_tx``      result FIFO of ``ENGINES + 2`` entries with bypass,
+``digest_tx``      result FIFO of ``ENGINES + 2`` entries with bypass,     3,086
                    registered AXI4-Stream master
-``ctrl_regs``      batch control, sticky status, saturating error count
-``ring_node``      control ring node and registers on ``ring_clk``
-CDC                start handshake and status snapshot between the clocks
-================== ======================================================
+``ctrl_regs``      batch control, sticky status, saturating error count    165
+``ring_node``      control ring node and registers on ``ring_clk``         186
+CDC, resets        start handshake, status snapshot, reset synchronizers,  190
+                   test clock mux
+total              three engines                                           46,301
+================== ====================================================== ========
 
-``ENGINES`` in ``vcb_pkg`` sets the engine count, planned at 4 and accepted
-from 3 to 5.
+``ENGINES`` in ``vcb_pkg`` sets the engine count, accepted from 3 to 5. The
+plan estimated 6,500 cells an engine and 54,000 cells at four engines. An
+engine measured about 9,200 cells, mostly its 1,509 flip-flops and the
+inverters behind their inverting outputs, so four engines gave 57,578 cells
+and three engines, at 46,301, come nearest the planned 50,000. Scan, repair
+and the clock tree add about 8,000 cells, among them about 1,500 hold buffers
+at the SRAM inputs.
 
 Leaf stage and transpose
 ------------------------
@@ -86,7 +95,7 @@ address permutation is wiring, so the bit-reversed order costs no bank
 conflict. Row ``R`` is gathered in four cycles: in cycle ``q`` all four banks
 of the draining half read address ``{q, R[5:0]}`` in parallel, and lane
 ``R[6]`` of each word gives columns ``4q`` to ``4q + 3``. A tile drains in 512
-cycles against 5,120 cycles of hashing at four engines, so the gather never
+cycles against 6,827 cycles of hashing at three engines, so the gather never
 limits the rate.
 
 The SRAM read data (218 ps clock to output, typical view only) is registered
@@ -204,9 +213,10 @@ cycles from the right child's first valid cycle to the node's.
 Throughput
 ----------
 
-At four engines the core completes one compression every 20 cycles. A row
-costs a leaf and, in steady state, one node (``2 - 1/H`` compressions), so a
-row takes 40 cycles. Engine phases are at least four cycles apart, so in
+With ``ENGINES`` engines the core completes one compression every
+``80 / ENGINES`` cycles. A row costs a leaf and, in steady state, one node
+(``2 - 1/H`` compressions), so a row takes ``160 / ENGINES`` cycles: 53.3 at
+the three engines built. Engine phases are at least four cycles apart, so in
 steady state each engine receives its next job in its own last step cycle and
 no engine cycle is lost. The workload run measures
 ``cycles_per_row = 2 (t[N+M] - t[N]) / M`` over ``M`` digest transfers, a

@@ -46,3 +46,24 @@ north edge of the west half, half B along the south edge, and the pending
 SRAM in the north-east corner. The logic gathers in the centre and east,
 where the engines sit, which is the congestion risk named in the plan. No
 global route was run in this record.
+
+The worst path of the engines' add-step loop at placement (slow corner,
+placement parasitics, ideal clocks) has 30.5 ps of slack. It starts at a lane
+operand register and does not pass the job bus, which is captured at the end
+of an engine's last step cycle::
+
+    g_engine[2].u_engine/g_lane[1].lane_ab/QN (SDFHx1_ASAP7_75t_L)
+    INVx3, BUFx6f                          operand select fanout
+    NAND2, OAI22, OR3                      carry-save and operand select
+    AND4, AND2, AO32, AOI211, AO221, NAND2 prefix carry tree
+    XNOR2, XOR2                            sum and partner XOR
+    AND2, AO21, AO221                      rotate and write mux
+    g_engine[2].u_engine/row_b[0][17]/D (SDFHx1_ASAP7_75t_L)
+    data arrival time                      801.2
+    slack (MET)                            30.5
+
+After the clock tree and global route of the same database the worst setup
+slack is +1.1 ps and the worst hold slack +10.0 ps, with 1,530 hold buffers,
+and the global route has no overflow. The project's congestion check reads
+9.3% of the M2 gcells and 5.9% of the M3 gcells above 90% usage, against the
+limit of 2%, so this placement does not meet the global-route target.
