@@ -5,9 +5,12 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS)
 UNIT_BENCHES = b2s_engine tree_stage front_end control
 
-.PHONY: all test test-model test-units bench mutants ci signoff own-checks check-vt check-vt-fails
+.PHONY: all test test-model test-units bench mutants ci signoff own-checks check-vt check-vt-fails views
 
 all: test
+
+include flow/flow.mk
+include scripts/checks.mk
 
 # fast checks
 test-model:
@@ -40,5 +43,27 @@ check-vt-fails:
 own-checks: check-floorplan check-floorplan-fails check-vt check-vt-fails check-scan check-scan-fails \
   check-reset-x check-reset-x-fails check-congestion check-congestion-fails
 
-include flow/flow.mk
-include scripts/checks.mk
+# hand-off views from the final database; SPEF comes from the sign-off's own extraction
+VIEWS = build/views
+SIGNOFF_SPEF = build/signoff/vcb/parasitics
+
+views: | $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/vcb.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	VCB_ODB=$(FLOW_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=slow VCB_WHAT=abstract \
+	  openroad -no_init -no_splash -exit scripts/write_views.tcl
+	for corner in slow fast; do \
+	  cp $(SIGNOFF_SPEF)/$$corner*.spef $(VIEWS)/vcb_$$corner.spef; \
+	  VCB_ODB=$(FLOW_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=$$corner VCB_WHAT=timing \
+	    VCB_SPEF=$(VIEWS)/vcb_$$corner.spef openroad -no_init -no_splash -exit scripts/write_views.tcl || exit 1; \
+	done
+
+# the whole sign-off from a clean checkout: flow to GDS, the command, the project's own checks, then the views
+signoff: | $(FLOW_RESULTS)/6_final.odb
+	status=0; $(SIGNOFF) || status=1; $(MAKE) own-checks || status=1; $(MAKE) views || status=1; exit $$status
+
+$(FLOW_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+

@@ -1,0 +1,33 @@
+# hand-off views of one database: VCB_ODB, VCB_VIEWS (folder), VCB_CORNER (slow or fast), VCB_WHAT (abstract or timing)
+set views $::env(VCB_VIEWS)
+set corner $::env(VCB_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $views
+
+read_db $::env(VCB_ODB)
+
+if {$::env(VCB_WHAT) eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $views/vcb.lef
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/vcb.v
+  exit
+}
+
+# one corner a session, so that each view keeps its own clock-to-output
+set flavour [dict get {slow SS fast FF} $corner]
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_nldm_*.lib*] {
+  if {![string match *FAKE* $lib] && ![string match *SRAM* $lib]} {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_sdc constraints/func.sdc
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+if {[file exists $::env(VCB_SPEF)]} {
+  read_spef $::env(VCB_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+}
+write_timing_model -library_name vcb_$corner $views/vcb_$corner.lib

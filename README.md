@@ -8,23 +8,29 @@ every level on its output stream. It is hardened as one flat ASAP7 macro at
 
 ![placed vcb](runs/r01_first_placement.png)
 
-The block is not signed off. The design is placed on its floorplan; clock
-tree, routing and the whole sign-off run are still open (see Status).
+The block is not signed off. It is placed on its floorplan with the clock
+tree built and globally routed; the global-route congestion target is missed,
+and detailed routing and the whole sign-off run are still open.
 
 ## Targets
 
-| target | limit | measured | run |
+Figures are from run r01 (`runs/r01_first_placement.rst`) unless marked.
+
+| target | limit | measured | state |
 | --- | --- | --- | --- |
-| core_clk setup at SS, placed | 888 ps, WNS >= -45 ps at placement | +12.7 ps | r01 |
-| setup and hold at SS and FF, routed | no negative slack | not run yet | |
-| cells, at synthesis | about 50,000 (locked ceiling 100,000) | 48,700 at three engines | r01 |
-| engines | 3 to 5 | 3 | r01 |
-| cycles_per_row * engines | at most 160 | see Status | |
-| outline | width 1.2 x height, 46% utilization | 199.3 x 166.1 um, 45.6% | r01 |
-| SLVT share | at most 28% of cells | 26.0% placed (four-engine trial) | r01 |
-| global route | no overflow, at most 2% of gcells above 90% on M2 to M5 | not run yet | |
-| static IR drop | at most 3% per rail | not run yet | |
-| scan | 16 chains within 5% | stitched at placement | r01 |
+| core_clk setup at SS, placed | 888 ps; placed WNS no worse than -45 ps | +12.9 ps | met |
+| setup and hold, after clock tree and global route | no negative slack | setup +1.1 ps, hold +10.0 ps | met at global route; routed sign-off not run |
+| cells at synthesis | about 50,000 | 46,301 | met |
+| engines | 3 to 5 | 3 | met |
+| cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
+| latency, complete message to port | at most 84 cycles | 83 cycles port to port, root and right child | met in the bench |
+| outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um, 45.6% placed | met |
+| SLVT share | at most 28% of cells | 22.4% after the clock tree | met |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.3%, M3 5.9%, M4 1.0%, M5 0.8% | missed, pending |
+| scan | 16 chains within 5% | 678 to 679 flip-flops, 0.15% apart, shift simulation passes | met at placement |
+| reset | no control output unknown after reset | passes on the synthesized netlist | met |
+| static IR drop | at most 3% per rail | not run | open |
+| DRC, LVS, routed timing at SS and FF, power | sign-off | not run | open |
 
 ## Layout of the repository
 
@@ -61,5 +67,10 @@ runs the whole sign-off.
 
 ## Status
 
-Open items are listed in `signoff/pending` with their figures. The runs are
-in `runs/README.md`.
+Open items stand in `signoff/pending` with their figures, and the runs in
+`runs/README.md`. The bench, mutants (with one survivor in the pending
+memory's read-register enable, which only reloads the register in idle
+cycles after its data has been used), the early sign-off of the placed
+database and the project's floorplan, reset, scan and threshold-voltage
+checks pass. Coverage, gate-level runs, equivalence, crossings, routing, DRC,
+LVS, IR drop and routed timing have not been run.
