@@ -8,9 +8,10 @@ every level on its output stream. It is hardened as one flat ASAP7 macro at
 
 ![placed vcb](runs/r01_first_placement.png)
 
-The block is not signed off. It is placed on its floorplan with the clock
-tree built and globally routed; the global-route congestion target is missed,
-and detailed routing and the whole sign-off run are still open.
+The block is not signed off. It is routed to GDS on its floorplan (run r03)
+with no router marker; setup misses by 14.2 ps and hold by 10.8 ps on a few
+endpoints, the global-route congestion target is missed, and DRC, LVS, IR
+drop and the rest of the whole sign-off run are still open.
 
 ## Targets
 
@@ -19,7 +20,7 @@ Figures are from run r01 (`runs/r01_first_placement.rst`) unless marked.
 | target | limit | measured | state |
 | --- | --- | --- | --- |
 | core_clk setup at SS, placed | 888 ps; placed WNS no worse than -45 ps | +12.9 ps | met |
-| setup and hold, after clock tree and global route | no negative slack | setup +1.1 ps, hold +10.0 ps | met at global route; routed sign-off not run |
+| setup and hold after detailed route, both modes, SS/TT/FF | no negative slack | setup -14.2 ps (func, SS, 8 endpoints); hold -10.8 ps (SS), -4.3 ps (FF), 1 or 2 endpoints (r03) | missed, pending |
 | cells at synthesis | about 50,000 | 46,301 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
@@ -30,7 +31,9 @@ Figures are from run r01 (`runs/r01_first_placement.rst`) unless marked.
 | scan | 16 chains within 5% | 678 to 679 flip-flops, 0.15% apart, shift simulation passes | met at placement |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
 | static IR drop | at most 3% per rail | not run | open |
-| DRC, LVS, routed timing at SS and FF, power | sign-off | not run | open |
+| routing, placement, grid, macros, constraints | sign-off checks | pass (r03) | met |
+| clocks | port skew, clock-pin slew | port skew 61 ps against 44.4 ps on 5 registers; slew 108 ps against 60 ps on one pin (r03) | missed, pending |
+| DRC, LVS, antenna, power, coverage, gate-level, equivalence, crossings | sign-off | not run | open |
 
 ## Layout of the repository
 
@@ -73,4 +76,5 @@ memory's read-register enable, which only reloads the register in idle
 cycles after its data has been used), the early sign-off of the placed
 database and the project's floorplan, reset, scan and threshold-voltage
 checks pass. Coverage, gate-level runs, equivalence, crossings, routing, DRC,
-LVS, IR drop and routed timing have not been run.
+LVS, antenna, power and IR drop have not been run; the layout and timing
+groups were run on the routed database in r03.

@@ -7,3 +7,4 @@ the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise.
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | r01 | detailed placement | +12.9 | 0 | -13.1 (ideal clocks, before hold repair) | not routed | not routed | 7,564 | [r01](r01_first_placement.rst) |
 | r02 | global route, density 0.48 trial | +0.1 (global route) | 0 | +9.6 | 0; M2 8.9%, M3 5.5% above 90% | not routed | 7,564 | [r02](r02_density.rst) |
+| r03 | detailed route, fill, GDS; sign-off of layout and timing | -14.2 (func, SS) | -48.8 | -10.8 (SS), -4.3 (FF) | 0 | 0 router markers (sign-off routing check) | 8,002 | [r03](r03_routed.rst) |
