@@ -75,6 +75,6 @@ Open items stand in `signoff/pending` with their figures, and the runs in
 memory's read-register enable, which only reloads the register in idle
 cycles after its data has been used), the early sign-off of the placed
 database and the project's floorplan, reset, scan and threshold-voltage
-checks pass. Coverage, gate-level runs, equivalence, crossings, routing, DRC,
-LVS, antenna, power and IR drop have not been run; the layout and timing
+checks pass. Coverage, gate-level runs, equivalence, crossings, DRC, LVS,
+antenna, power and IR drop have not been run; the layout and timing
 groups were run on the routed database in r03.
