@@ -1,5 +1,5 @@
 # sta tests/unit/b2s_engine/sta.tcl, on the netlist that synth.tcl writes
-set build /var/cache/vcb-build/unit_engine/synth
+set build build/unit_engine/synth
 if {[info exists ::env(BUILD_DIR)]} {
   set build $::env(BUILD_DIR)/synth
 }

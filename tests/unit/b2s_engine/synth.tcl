@@ -3,7 +3,7 @@ yosys -import
 plugin -i slang
 
 set root [file normalize [file join [file dirname [info script]] .. .. ..]]
-set build /var/cache/vcb-build/unit_engine/synth
+set build build/unit_engine/synth
 if {[info exists ::env(BUILD_DIR)]} {
   set build $::env(BUILD_DIR)/synth
 }

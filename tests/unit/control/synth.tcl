@@ -2,7 +2,7 @@
 yosys -import
 
 set root [file normalize [file join [file dirname [info script]] .. .. ..]]
-set build /var/cache/vcb-build/unit_control/synth
+set build build/unit_control/synth
 if {[info exists ::env(BUILD_DIR)]} {
   set build $::env(BUILD_DIR)/synth
 }
