@@ -15,7 +15,8 @@ drop and the rest of the whole sign-off run are still open.
 
 ## Targets
 
-Figures are from run r01 (`runs/r01_first_placement.rst`) unless marked.
+Figures are from run r01 (`runs/r01_first_placement.rst`) unless marked; runs r01 to r03
+were built from commit be65df9, before the `dig_tlast` reset of commit 0ecd66f.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |

@@ -1,7 +1,10 @@
 # Runs
 
 Each run that decided something has a record beside this table. Slacks are at
-the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise.
+the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise. Runs r01
+to r03 were built from the RTL and flow of commit be65df9, before the
+``dig_tlast`` reset of commit 0ecd66f; r02 differs only in its placement
+density, and r03 routes the r01 database.
 
 | run | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC | std-cell area (um2) | record |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
