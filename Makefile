@@ -5,7 +5,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS)
 UNIT_BENCHES = b2s_engine tree_stage front_end control
 
-.PHONY: all test test-model test-units bench mutants ci signoff own-checks check-vt check-vt-fails views
+.PHONY: all test test-model test-units bench coverage mutants ci signoff own-checks check-vt check-vt-fails views
 
 all: test
 
@@ -22,14 +22,17 @@ test-units:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff-coverage
+
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
 test: test-model test-units bench
 
-# model tests, unit benches, the sign-off bench, mutants, the flow to placement with its checks, and the reset check
-ci: test mutants ci-place check-reset-x check-reset-x-fails
-	@echo "ci: 6 passed, 0 failed"
+# model tests, unit benches, the sign-off bench, coverage, mutants, the flow to placement with its checks, and the reset check
+ci: test coverage mutants ci-place check-reset-x check-reset-x-fails
+	@echo "ci: 7 passed, 0 failed"
 
 # the project's own checks of the built block, each also shown to fail on a bad input
 VT_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)

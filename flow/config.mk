@@ -55,7 +55,8 @@ export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(VCB_FLOW)/global_place_post.tcl
 export POST_RESIZE_TCL = $(VCB_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(VCB_FLOW)/detail_place_post.tcl
-export SETUP_SLACK_MARGIN = 0
+# routed wires and the tree cost the engines' loop about 15 ps after global route (run r03): repair aims 20 ps above zero
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 

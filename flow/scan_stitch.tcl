@@ -18,31 +18,7 @@ proc output_net {inst} {
   return $net
 }
 
-# the clock port behind a flop, through its clock gate, or empty behind the test clock mux
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      set ports [$net getBTerms]
-      return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match BUF* $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_trace.tcl]
 
 # The scan ports are timed on core_clk, so a chain starts and ends on a core_clk flop. It may not end on a flop whose
 # output feeds one flip-flop alone (the first stage of a synchronizer or a plain delay stage), nor on one whose output

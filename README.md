@@ -64,7 +64,7 @@ SIGNOFF PASS signs the block off.
     bash .ci/run
 
 It runs `make ci`: the model tests, the unit benches, `signoff run
-signoff/vcb.toml --only lock,design,bench`, the mutants, and the flow through
+signoff/vcb.toml --only lock,design,bench`, the coverage check, the mutants, and the flow through
 global placement with the floorplan and constraint checks and `signoff run
 --early` on the placed database. `make signoff` builds the block to GDS and
 runs the whole sign-off.
