@@ -115,9 +115,15 @@ foreach entry $::vcb_sram_clocks {
   puts "[$sram getName] clocked from $best, the tree net of [dict get $votes $best] of its registers"
 }
 
-# port budgets against the built tree, then repair
+# clock buffers of their own for the SRAMs' clock pins and for lone registers far from their driver
+source $::env(VCB_FLOW)/clock_fix.tcl
+vcb_buffer_sram_clocks
+vcb_buffer_lone_clock_sinks 20
+
+# port budgets against the built tree; the odd late port register moves up a level; then repair
 set ::clock_tree_built 1
 source $::env(VCB_SDC)
+vcb_pull_port_registers 3.75
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

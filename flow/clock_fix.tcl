@@ -1,0 +1,246 @@
+# Clock-net fixes after the tree is built, used by the clock-tree hook.
+#
+# Run r03 showed two kinds of slow clock edges (sign-off 'clocks', slew at TT):
+# - An SRAM's clock pin hung on a tree net loads it with the macro's pin and a long wire to the macro's west edge.
+#   The clock gates on such nets saw up to 144 ps of slew at SS, which also delays the registers behind them.
+# - A register that the tree builder left on an inner tree net, far from its driver (u_tree_stage/u_pending/
+#   read_done, 94 um away, 108 ps at TT).
+# Each gets a clock buffer of its own.
+
+set ::vcb_clock_buffer BUFx12_ASAP7_75t_L
+
+proc vcb_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc vcb_iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a buffer of the clock-buffer cell that takes the load pin off its net, placed at x y (dbu)
+proc vcb_buffer_pin {iterm x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set made [insert_buffer -buffer_cell $::vcb_clock_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name "${name}_net"]
+  # the buffer may take the hierarchical prefix of the pin's instance
+  set buffer [$block findInst [get_full_name $made]]
+  if {$buffer eq "NULL"} {
+    error "insert_buffer made no $name"
+  }
+  return $buffer
+}
+
+# SRAM clocks: each SRAM keeps the arrival of the tree net that it was given, through a buffer of its own that
+# hangs on that net's parent and stands at the macro's clock pin. Where the net has no buffer above it, the new
+# buffer hangs on the net itself.
+proc vcb_buffer_sram_clocks {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName] has no clock net"
+    }
+    lassign [vcb_iterm_center $clock_pin] x y
+    # the macro's pins are on one vertical edge, which faces the logic: the buffer stands 2 um out from it
+    set box [$inst getBBox]
+    set out [expr {2 * [$block getDbUnitsPerMicron]}]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {[$box xMin] - $out}]
+    } else {
+      set x [expr {[$box xMax] + $out}]
+    }
+    set buffer [vcb_buffer_pin $clock_pin $x $y "vcb_sram_clkbuf_$count"]
+    set driver [vcb_driver_iterm $net]
+    if {$driver ne "NULL"} {
+      set upper [$driver getInst]
+      if {[string match BUF* [[$upper getMaster] getName]]} {
+        set parent [[$upper findITerm A] getNet]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $parent
+        puts "[$inst getName] clock: buffer $count on [$parent getName], the parent of [$net getName]"
+        incr count
+        continue
+      }
+    }
+    puts "[$inst getName] clock: buffer $count on [$net getName]"
+    incr count
+  }
+  return $count
+}
+
+# A register whose clock net is an inner tree net (every other load a buffer) and whose driver is more than
+# max_um away gets a buffer of its own beside it, so that its clock pin sees the edge of a near driver. The long
+# wire then ends on a buffer input, as the tree's other branches do.
+proc vcb_buffer_lone_clock_sinks {max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [vcb_driver_iterm $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers != 1} {
+      continue
+    }
+    lassign [vcb_iterm_center $driver] dx dy
+    lassign [vcb_iterm_center $clock_pin] px py
+    set distance [expr {double(abs($dx - $px) + abs($dy - $py)) / $dbu}]
+    if {$distance <= $max_um} {
+      continue
+    }
+    vcb_buffer_pin $clock_pin $px $py "vcb_clkbuf_lone_$count"
+    puts [format "[$inst getName]: lone register on [$net getName], %.1f um from its driver, buffered" $distance]
+    incr count
+  }
+  return $count
+}
+
+# Port registers: the flops that a port reaches through logic, or that reach a port, as the sign-off's port-skew
+# item counts them (394 on core_clk in run r03, the same count). The scan stitcher may end chains on flops behind a
+# clock gate, whose branch arrives late; in run r03 five such chain ends stood 59 to 61 ps after the mean at SS,
+# against 5% of the period.
+proc vcb_is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc vcb_port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|test_mode|scan_en)$} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set frontier [list $net]
+    set seen {}
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[vcb_is_flop $inst]} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+              dict set registers [$inst getName] $inst
+            }
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict values $registers]
+}
+
+# clock arrival (latest, over the loaded corners) of each port register, by clock
+proc vcb_port_arrivals {} {
+  set arrivals {}
+  foreach inst [vcb_port_registers] {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {![llength $pin]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    dict lappend arrivals [get_name $clocks] [list $inst [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+
+# A port register later than the mean by more than share_pct of its period moves up one level of the tree, from its
+# leaf net to the input net of that net's buffer, which takes one buffer's delay off its clock. Only where that input
+# net is itself driven by a clock buffer, so no register lands on a clock gate's output. One round: the bound sits
+# well above the spread of whole leaf groups (the LDE port registers stood 26 ps after the mean in run r03), so only
+# the odd register moves.
+proc vcb_pull_port_registers {share_pct} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {clock entries} [vcb_port_arrivals] {
+    set period [get_property [get_clocks $clock] period]
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $entries]}]
+    set bound [expr {$mean + $share_pct / 100.0 * $period}]
+    foreach entry $entries {
+      lassign $entry inst arrival
+      if {$arrival <= $bound} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      set driver [vcb_driver_iterm $net]
+      set parent NULL
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set upper [vcb_driver_iterm $parent]
+        if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+          set parent NULL
+        }
+      }
+      if {$parent eq "NULL"} {
+        puts [format "[$inst getName]: %.1f ps on $clock, mean %.1f, left: no buffered net above it" $arrival $mean]
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      puts [format "[$inst getName]: %.1f ps on $clock, mean %.1f, moved from [$net getName] to [$parent getName]" \
+        $arrival $mean]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  return $moved
+}
