@@ -18,7 +18,7 @@ proc output_net {inst} {
   return $net
 }
 
-source [file join [file dirname [info script]] clock_trace.tcl]
+source [file join [file dirname [info script]] netlist_trace.tcl]
 
 # The scan ports are timed on core_clk, so a chain starts and ends on a core_clk flop. It may not end on a flop whose
 # output feeds one flip-flop alone (the first stage of a synchronizer or a plain delay stage), nor on one whose output
@@ -38,19 +38,7 @@ proc can_end_chain {inst} {
   if {[llength [$net getBTerms]]} {
     return 0
   }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 1} {
-    set load [lindex $loads 0]
-    if {[[$load getMTerm] getName] eq "D" && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
+  return [expr {![feeds_one_flop_alone $inst]}]
 }
 
 proc net_driver {net} {

@@ -289,7 +289,7 @@ proc forward {net} {
   return $reached
 }
 
-source [file join [file dirname [info script]] .. flow clock_trace.tcl]
+source [file join [file dirname [info script]] .. flow netlist_trace.tcl]
 
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -338,16 +338,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
       fail "scan chain $chain has an end off core_clk, at [$end getName]"
     }
   }
-  if {$last ne "NULL"} {
-    set loads {}
-    foreach iterm [[[$last findITerm QN] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
-      fail "scan chain $chain ends on [$last getName], whose output feeds one flop alone"
-    }
+  if {$last ne "NULL" && [feeds_one_flop_alone $last]} {
+    fail "scan chain $chain ends on [$last getName], whose output feeds one flop alone"
   }
   lappend lengths $length
 }
