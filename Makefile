@@ -5,7 +5,8 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS)
 UNIT_BENCHES = b2s_engine tree_stage front_end control
 
-.PHONY: all test test-model test-units bench coverage mutants ci signoff own-checks check-vt check-vt-fails views
+.PHONY: all test test-model test-units bench coverage mutants ci signoff own-checks check-vt check-vt-fails views \
+  power-sources
 
 all: test
 
@@ -35,7 +36,7 @@ ci: test coverage mutants ci-place check-reset-x check-reset-x-fails
 	@echo "ci: 7 passed, 0 failed"
 
 # the project's own checks of the built block, each also shown to fail on a bad input
-VT_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+VT_ODB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
 
 check-vt:
 	VCB_ODB=$(VT_ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
@@ -46,24 +47,29 @@ check-vt-fails:
 own-checks: check-floorplan check-floorplan-fails check-vt check-vt-fails check-scan check-scan-fails \
   check-reset-x check-reset-x-fails check-congestion check-congestion-fails
 
+# IR-drop feed points of the sign-off, from the floorplan's M7 straps (the file is committed with this generator)
+power-sources: | $(FLOW_RESULTS)/2_floorplan.odb
+	VCB_ODB=$(FLOW_RESULTS)/2_floorplan.odb VCB_SOURCES=signoff/power_sources.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
 # hand-off views from the final database; SPEF comes from the sign-off's own extraction
 VIEWS = build/views
 SIGNOFF_SPEF = build/signoff/vcb/parasitics
 
-views: | $(FLOW_RESULTS)/6_final.odb
+views: | $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/vcb.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/vcb.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	VCB_ODB=$(FLOW_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=slow VCB_WHAT=abstract \
+	VCB_ODB=$(FINAL_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=slow VCB_WHAT=abstract \
 	  openroad -no_init -no_splash -exit scripts/write_views.tcl
 	for corner in slow fast; do \
 	  cp $(SIGNOFF_SPEF)/$$corner*.spef $(VIEWS)/vcb_$$corner.spef; \
-	  VCB_ODB=$(FLOW_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=$$corner VCB_WHAT=timing \
+	  VCB_ODB=$(FINAL_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=$$corner VCB_WHAT=timing \
 	    VCB_SPEF=$(VIEWS)/vcb_$$corner.spef openroad -no_init -no_splash -exit scripts/write_views.tcl || exit 1; \
 	done
 
-# the whole sign-off from a clean checkout: flow to GDS, the command, the project's own checks, then the views
-signoff: | $(FLOW_RESULTS)/6_final.odb
+# the whole sign-off from a clean checkout: flow to GDS, the ECO, the command, the project's own checks, then the views
+signoff: | $(FINAL_RESULTS)/6_final.odb
 	status=0; $(SIGNOFF) || status=1; $(MAKE) own-checks || status=1; $(MAKE) views || status=1; exit $$status
 
 $(FLOW_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/5_route.odb

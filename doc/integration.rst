@@ -66,8 +66,11 @@ Power
 
 The block's supply pins are M7 straps (VDD and VSS) at a 10.8 um pitch. The
 chip grid on M8 and M9 feeds them where its M8 straps cross them. The IR-drop
-figure of the sign-off assumes M8 straps of each net every 21.6 um, that is
-across every second pair of M7 straps, with a feed point at each crossing.
+figure of the sign-off assumes horizontal M8 straps of each net every 21.6 um,
+VSS 10.8 um above VDD, the first VDD strap 5.4 um above the core's lower edge,
+with a feed point at every crossing of an M8 strap with an M7 strap of its own
+net: 144 points on VDD and 133 on VSS (``signoff/power_sources.toml``, written
+by ``make power-sources``).
 The static drop limit of 3% applies to the block alone; the top-level owner
 adds the drop of the chip grid.
 

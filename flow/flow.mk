@@ -3,6 +3,8 @@ $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vcb/base
+# the timing and clock ECO on the routed block writes the eco variant, which is the final layout
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vcb/eco
 FLOW_THREADS = 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
@@ -12,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-fails check-constraints \
+.PHONY: synth floorplan place cts grt route final eco ci-place check-floorplan check-floorplan-fails check-constraints \
   floorplan-size
 
 # stages, each from the database that the stage before saved
@@ -55,6 +57,22 @@ $(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
 final: | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# ECO on the routed database (flow/eco.tcl), then the flow's final report and GDS for the eco variant
+define eco_stage
+mkdir -p $(FINAL_RESULTS)
+$(ORFS) FLOW_VARIANT=eco VCB_ECO_FROM=$(FLOW_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+cp $(FLOW_RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
+cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
+$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+$(ORFS) FLOW_VARIANT=eco do-gds
+endef
+
+eco: | $(FLOW_RESULTS)/6_final.odb
+	$(eco_stage)
+
+$(FINAL_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/6_final.odb
+	$(eco_stage)
 
 # outline for 46% from the synthesized netlist
 floorplan-size: | $(FLOW_RESULTS)/1_synth.odb

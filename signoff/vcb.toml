@@ -1,10 +1,10 @@
-include = "signoff/vcb.limits.toml"
+include = ["signoff/vcb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/vcb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vcb/base/6_final.odb"
-gds = "build/flow/results/asap7/vcb/base/6_final.gds"
+odb = "build/flow/results/asap7/vcb/eco/6_final.odb"
+gds = "build/flow/results/asap7/vcb/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +50,33 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+# clock-domain crossings (interface and specification: the ring domain and the start and status handshakes)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+modes = ["func"]
+reason = "core_rst_n asserts asynchronously and is released through the two-flop reset synchronizer u_core_reset_sync on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_first", "u_ring_reset_sync.u_second"]
+modes = ["func"]
+reason = "ring_rst_n asserts asynchronously and is released through the two-flop reset synchronizer u_ring_reset_sync on the ring clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_start_cdc.request", "u_start_cdc.acknowledge", "u_snapshot_cdc.request", "u_snapshot_cdc.acknowledge"]
+reason = "request and acknowledge of the start and snapshot handshakes, each a single register bit taken through a two-flop synchronizer (vcb_sync) in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_start_cdc.start_height"]
+reason = "the batch height is loaded on the ring clock when the start handshake opens and held until it closes; the core reads it only on start_request, which follows from the request synchronizer u_start_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_cdc.held_status", "u_snapshot_cdc.held_count"]
+reason = "the status snapshot is loaded on core_clk before the acknowledge rises and held until the next request; the ring side takes it through the clock gate u_gate_snapshot, enabled by the acknowledge synchronizer u_snapshot_cdc.u_acknowledge_sync"
