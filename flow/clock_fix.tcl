@@ -25,6 +25,8 @@ proc vcb_iterm_center {iterm} {
 
 # a buffer of the clock-buffer cell that takes the load pin off its net, placed at x y (dbu)
 proc vcb_buffer_pin {iterm x y name} {
+  # connections made through odb since the last estimate leave the estimator inconsistent (EST-0104)
+  estimate_parasitics -placement
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
