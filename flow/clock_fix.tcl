@@ -200,11 +200,26 @@ proc vcb_port_arrivals {} {
   return $arrivals
 }
 
-# A port register later than the mean by more than share_pct of its period moves up one level of the tree, from its
-# leaf net to the input net of that net's buffer, which takes one buffer's delay off its clock. Only where that input
-# net is itself driven by a clock buffer, so no register lands on a clock gate's output. One round: the bound sits
-# well above the spread of whole leaf groups (the LDE port registers stood 26 ps after the mean in run r03), so only
-# the odd register moves.
+# Late port registers come earlier by one buffer level. Where most registers of a leaf net are late port registers
+# (a whole group, such as the digest port's control registers, 46 ps after the mean in one trial), the leaf's buffer
+# moves from its parent net to the parent's parent, so the group keeps its own driver and edge. A lone late register
+# (a scan-chain end behind a clock gate) moves from its leaf net to that net's parent. Moves only go to nets that a
+# clock buffer drives, never to a clock gate's output. One round: the bound is set above the spread of whole groups
+# that stay in place.
+proc vcb_is_clock_buffer {iterm} {
+  return [expr {$iterm ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+proc vcb_leaf_registers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [vcb_is_flop [$iterm getInst]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc vcb_pull_port_registers {share_pct} {
   estimate_parasitics -placement
   set moved 0
@@ -216,31 +231,52 @@ proc vcb_pull_port_registers {share_pct} {
     }
     set mean [expr {$sum / [llength $entries]}]
     set bound [expr {$mean + $share_pct / 100.0 * $period}]
+    # late registers by leaf net
+    set late {}
     foreach entry $entries {
       lassign $entry inst arrival
-      if {$arrival <= $bound} {
+      if {$arrival > $bound} {
+        dict lappend late [[[$inst findITerm CLK] getNet] getName] [list $inst $arrival]
+      }
+    }
+    set block [ord::get_db_block]
+    dict for {leaf_name members} $late {
+      set leaf [$block findNet $leaf_name]
+      set driver [vcb_driver_iterm $leaf]
+      if {![vcb_is_clock_buffer $driver]} {
+        puts "$leaf_name: [llength $members] late port registers on $clock, left: no clock buffer drives the net"
         continue
       }
-      set clock_pin [$inst findITerm CLK]
-      set net [$clock_pin getNet]
-      set driver [vcb_driver_iterm $net]
-      set parent NULL
-      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set parent [[[$driver getInst] findITerm A] getNet]
-        set upper [vcb_driver_iterm $parent]
-        if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
-          set parent NULL
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set parent_driver [vcb_driver_iterm $parent]
+      if {![vcb_is_clock_buffer $parent_driver]} {
+        puts "$leaf_name: [llength $members] late port registers on $clock, left: a clock gate drives its parent"
+        continue
+      }
+      if {2 * [llength $members] > [vcb_leaf_registers $leaf]} {
+        set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+        if {![vcb_is_clock_buffer [vcb_driver_iterm $grandparent]]} {
+          puts "$leaf_name: [llength $members] late port registers on $clock, left: no clock buffer two levels up"
+          continue
+        }
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        $input connect $grandparent
+        puts [format "%s: %d late port registers on %s (latest %.1f ps, mean %.1f), its buffer moved from %s to %s" \
+          $leaf_name [llength $members] $clock [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]] $mean \
+          [$parent getName] [$grandparent getName]]
+        incr moved [llength $members]
+      } else {
+        foreach member $members {
+          lassign $member inst arrival
+          set clock_pin [$inst findITerm CLK]
+          $clock_pin disconnect
+          $clock_pin connect $parent
+          puts [format "[$inst getName]: %.1f ps on $clock, mean %.1f, moved from $leaf_name to [$parent getName]" \
+            $arrival $mean]
+          incr moved
         }
       }
-      if {$parent eq "NULL"} {
-        puts [format "[$inst getName]: %.1f ps on $clock, mean %.1f, left: no buffered net above it" $arrival $mean]
-        continue
-      }
-      $clock_pin disconnect
-      $clock_pin connect $parent
-      puts [format "[$inst getName]: %.1f ps on $clock, mean %.1f, moved from [$net getName] to [$parent getName]" \
-        $arrival $mean]
-      incr moved
     }
   }
   estimate_parasitics -placement

@@ -48,6 +48,7 @@ set total_overflow 0
 set failures 0
 set judged_gcells 0
 set judged_crowded 0
+set crowded_map {}
 puts "check_congestion: layer  gcells  above 90%  share   overflow"
 foreach layer $layers {
   set name [$layer getName]
@@ -72,6 +73,9 @@ foreach layer $layers {
       incr gcells
       if {$wires > $usage_limit * $available} {
         incr crowded
+        if {$name in {M2 M3 M4 M5}} {
+          dict incr crowded_map [expr {$x * 8 / $columns}],[expr {$y * 8 / $rows}]
+        }
       }
     }
   }
@@ -87,6 +91,14 @@ foreach layer $layers {
       incr failures
     }
   }
+}
+# where the crowded gcells of M2 to M5 lie, on an 8 x 8 grid over the die, north at the top
+for {set row 7} {$row >= 0} {incr row -1} {
+  set line "check_congestion: map"
+  for {set column 0} {$column < 8} {incr column} {
+    append line [format " %5d" [expr {[dict exists $crowded_map $column,$row] ? [dict get $crowded_map $column,$row] : 0}]]
+  }
+  puts $line
 }
 puts [format "check_congestion: M2 to M5 together %.2f%% above 90%%" \
   [expr {$judged_gcells ? 100.0 * $judged_crowded / $judged_gcells : 0.0}]]
