@@ -69,8 +69,10 @@ views: | $(FINAL_RESULTS)/6_final.odb
 	done
 
 # the whole sign-off from a clean checkout: flow to GDS, the ECO, the command, the project's own checks, then the views
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: | $(FINAL_RESULTS)/6_final.odb
-	status=0; $(SIGNOFF) || status=1; $(MAKE) own-checks || status=1; $(MAKE) views || status=1; exit $$status
+	status=0; $(SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  $(MAKE) -k own-checks || status=1; $(MAKE) views || status=1; exit $$status
 
 $(FLOW_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
