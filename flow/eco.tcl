@@ -111,6 +111,50 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized, $touched nets to route again"
 
+# The wires of a changed cell's neighbours are routed again as well: the router can otherwise find a neighbour's pin
+# without an access point (DRT-1231) once a new cell stands beside it.
+proc eco_destroy_wires_of {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {2 * $dbu}]
+set reach_y [expr {round(0.3 * $dbu)}]
+set neighbour_nets 0
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend neighbours [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $neighbours {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      incr neighbour_nets [eco_destroy_wires_of $inst]
+      break
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed or moved; $neighbour_nets more nets of their neighbours to route again"
+
 global_route -end_incremental
 global_connect
 
@@ -119,7 +163,46 @@ set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# A pin that the router still finds without an access point (DRT-1231, named in the log) has its cell's nets
+# routed again, and the router runs once more; at most three rounds.
+proc eco_pins_without_access {log} {
+  set pins {}
+  if {[file exists $log]} {
+    set stream [open $log]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $stream
+  }
+  return [lsort -unique $pins]
+}
+
+set log $::env(VCB_ECO_LOG)
+set handled {}
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  set pins {}
+  foreach pin [eco_pins_without_access $log] {
+    if {$pin ni $handled} {
+      lappend pins $pin
+    }
+  }
+  if {$round >= 3 || ![llength $pins]} {
+    error "eco: detailed route failed in round $round: $message"
+  }
+  foreach pin $pins {
+    lappend handled $pin
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    puts "eco: round $round, $pin has no access point; [eco_destroy_wires_of $inst] nets of [$inst getName] routed again"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

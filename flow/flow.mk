@@ -61,7 +61,8 @@ final: | $(FLOW_RESULTS)/5_route.odb
 # ECO on the routed database (flow/eco.tcl), then the flow's final report and GDS for the eco variant
 define eco_stage
 mkdir -p $(FINAL_RESULTS)
-$(ORFS) FLOW_VARIANT=eco VCB_ECO_FROM=$(FLOW_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+$(ORFS) FLOW_VARIANT=eco VCB_ECO_FROM=$(FLOW_RESULTS) VCB_ECO_LOG=$(FLOW_WORK)/logs/asap7/vcb/eco/6_0_eco.log \
+  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 cp $(FLOW_RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
 cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
 $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
