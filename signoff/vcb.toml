@@ -1,10 +1,14 @@
 include = ["signoff/vcb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# the final layout is the ECO's (make eco); -D variant=base judges the routed flow result before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/vcb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vcb/eco/6_final.odb"
-gds = "build/flow/results/asap7/vcb/eco/6_final.gds"
+odb = "build/flow/results/asap7/vcb/$variant/6_final.odb"
+gds = "build/flow/results/asap7/vcb/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
