@@ -16,6 +16,9 @@ load_design 6_final.odb 6_final.sdc
 set ::env(RESULTS_DIR) $results
 set block [ord::get_db_block]
 
+# The repair works in the functional mode that the sign-off times, with scan_en and test_mode held at 0: the flow's
+# own sessions leave them free, which times the scan-enable nets as data and made the first ECO buffer them.
+unset -nocomplain ::env(VCB_TEST_PORTS_FREE)
 set ::clock_tree_built 1
 source $::env(VCB_SDC)
 set_propagated_clock [all_clocks]
@@ -69,6 +72,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
+# slew and capacitance first (a 108-pin net in an engine read 321 ps against Liberty's 320 in the sign-off of r05)
+repair_design -slew_margin 3 -cap_margin 3 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin 6 -verbose
 
@@ -113,11 +118,13 @@ puts "eco: $added cells added, $resized resized, $touched nets to route again"
 
 # The wires of a changed cell's neighbours are routed again as well: the router can otherwise find a neighbour's pin
 # without an access point (DRT-1231) once a new cell stands beside it.
+# Only local nets: a long net such as a scan-enable branch, rerouted among fixed wires, left pins without access.
 proc eco_destroy_wires_of {inst} {
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [llength [$net getITerms]] > 8} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
