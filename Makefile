@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_THREADS ?= 8
-SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS)
+SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS) -D variant=$(VARIANT)
 UNIT_BENCHES = b2s_engine tree_stage front_end control
 
 .PHONY: all test test-model test-units bench coverage mutants ci signoff own-checks check-vt check-vt-fails views \
@@ -36,7 +36,7 @@ ci: test coverage mutants ci-place check-reset-x check-reset-x-fails
 	@echo "ci: 7 passed, 0 failed"
 
 # the project's own checks of the built block, each also shown to fail on a bad input
-VT_ODB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+VT_ODB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
 
 check-vt:
 	VCB_ODB=$(VT_ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
@@ -68,7 +68,8 @@ views: | $(FINAL_RESULTS)/6_final.odb
 	    VCB_SPEF=$(VIEWS)/vcb_$$corner.spef openroad -no_init -no_splash -exit scripts/write_views.tcl || exit 1; \
 	done
 
-# the whole sign-off from a clean checkout: flow to GDS, the ECO, the command, the project's own checks, then the views
+# the whole sign-off from a clean checkout: flow to GDS, the command, the project's own checks, then the views
+# (VARIANT=eco judges the layout of make eco instead)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: | $(FINAL_RESULTS)/6_final.odb
 	status=0; $(SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \

@@ -3,8 +3,11 @@ $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vcb/base
-# the timing and clock ECO on the routed block writes the eco variant, which is the final layout
-FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vcb/eco
+# the timing ECO on the routed block (make eco) writes the eco variant
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/vcb/eco
+# the layout that make signoff and the own checks judge: base, the flow's route, or eco once make eco has run
+VARIANT ?= base
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vcb/$(VARIANT)
 FLOW_THREADS = 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
@@ -60,11 +63,11 @@ final: | $(FLOW_RESULTS)/5_route.odb
 
 # ECO on the routed database (flow/eco.tcl), then the flow's final report and GDS for the eco variant
 define eco_stage
-mkdir -p $(FINAL_RESULTS)
+mkdir -p $(ECO_RESULTS)
 $(ORFS) FLOW_VARIANT=eco VCB_ECO_FROM=$(FLOW_RESULTS) VCB_ECO_LOG=$(FLOW_WORK)/logs/asap7/vcb/eco/6_0_eco.log \
   run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-cp $(FLOW_RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
-cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
+cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 $(ORFS) FLOW_VARIANT=eco do-gds
 endef
@@ -72,7 +75,7 @@ endef
 eco: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_stage)
 
-$(FINAL_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_stage)
 
 # outline for 46% from the synthesized netlist

@@ -1,9 +1,9 @@
 include = ["signoff/vcb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# the final layout is the ECO's (make eco); -D variant=base judges the routed flow result before it
+# the layout judged: base, the flow's route (default), or eco, the result of make eco (-D variant=eco)
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/vcb/base/1_2_yosys.v"
