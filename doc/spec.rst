@@ -289,7 +289,8 @@ Floorplan
 
 The outline is a rectangle whose width is 1.2 times its height. Its area is set
 once, after scan insertion, so that cells, taps and macros fill 46% of the core
-at global placement, and it is frozen at RTL freeze. The macros take
+at global placement, and it is frozen at RTL freeze, declared with run r05:
+199.26 x 166.05 um (33,087 um2) for 46,301 synthesized cells. The macros take
 8 x 702.2 + 1,556.1 = 7,174 um2.
 
 =================== ===================================================

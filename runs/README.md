@@ -4,10 +4,16 @@ Each run that decided something has a record beside this table. Slacks are at
 the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise. Runs r01
 to r03 were built from the RTL and flow of commit be65df9, before the
 ``dig_tlast`` reset of commit 0ecd66f; r02 differs only in its placement
-density, and r03 routes the r01 database.
+density, and r03 routes the r01 database. r04 routes the same clock-tree
+database globally with other layer settings. r05 was built in a clean
+checkout, each stage from the commit current when it started: placement from
+caca283, clock tree and routing from 2a3bc5b, sign-off from 5f5868c; no input
+of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 
 | run | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC | std-cell area (um2) | record |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | r01 | detailed placement | +12.9 | 0 | -13.1 (ideal clocks, before hold repair) | not routed | not routed | 7,564 | [r01](r01_first_placement.rst) |
 | r02 | global route, density 0.48 trial | +0.1 (global route) | 0 | +9.6 | 0; M2 8.9%, M3 5.5% above 90% | not routed | 7,564 | [r02](r02_density.rst) |
 | r03 | detailed route, fill, GDS; sign-off of layout and timing | -14.2 (func, SS) | -48.8 | -10.8 (SS), -4.3 (FF) | 0 | 0 router markers (sign-off routing check) | 8,002 | [r03](r03_routed.rst) |
+| r04 | global route, layer trials (adjustments; M1 open) | not timed | not timed | not timed | 0; M2 16.0% (a), 9.9% (b) above 90% | not routed | 7,564 | [r04](r04_congestion_layers.rst) |
+| r05 | detailed route, GDS, whole sign-off in both modes (flow's layout; the ECO stage did not route) | +23.4 (func, SS) | 0 | -9.5 (SS), -1.5 (FF) | 0; M2 9.4%, M3 5.3% above 90% | 0 on 68 of 340 windows | 8,038 | [r05](r05_signoff.rst) |
