@@ -18,9 +18,17 @@ included), with ``ENGINES`` = 3.
 stopped in detailed routing with DRT-1231 (the SE pin of
 ``g_engine[1].u_engine/message[118]`` without an access point) in every
 round; see below. The sign-off was therefore run on the flow's routed layout,
-the ``base`` variant: ``signoff run signoff/vcb.toml -D variant=base``, every
-check, modes ``func`` and ``shift`` at SS, TT and FF, followed by the
-project's own checks (``make -k own-checks``).
+the ``base`` variant, every check, modes ``func`` and ``shift`` at SS, TT and
+FF. A first run (``signoff run signoff/vcb.toml -D variant=base``) read
+SIGNOFF FAIL, since the pending list still held r03's rows and no
+``runs/signoff.csv`` existed. With the pending rows renewed, ``make signoff
+SIGNOFF_ARGS=--record`` in the same clone ran the command again (19 minutes,
+8 threads), wrote ``runs/signoff.csv`` and read::
+
+    SIGNOFF OPEN vcb (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and then ran the project's own checks (``make -k own-checks``) and the views.
+The figures below are the same in both runs.
 
 Stage figures
 -------------
@@ -83,7 +91,7 @@ sdc          pass   21 of 21 items
 constrained  pass   19 of 19 items
 exceptions   pass   3 of 3 items
 goals        pass   engines 3; engine_cycles_per_row 160.0 (at most 160)
-record       error  runs/signoff.csv had no row; the recording run writes it
+record       N/A    the recording run wrote runs/signoff.csv (16 figures)
 ============ ====== =========================================================
 
 Worst paths by class (func, SS unless marked)::

@@ -1,6 +1,9 @@
 # Runs
 
-Each run that decided something has a record beside this table. Slacks are at
+Each run that decided something has a record beside this table.
+``signoff.csv`` holds the main figures of the last whole sign-off; it is
+written by ``make signoff SIGNOFF_ARGS=--record`` (the sign-off command's
+``--record``), not by hand. Slacks are at
 the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise. Runs r01
 to r03 were built from the RTL and flow of commit be65df9, before the
 ``dig_tlast`` reset of commit 0ecd66f; r02 differs only in its placement
