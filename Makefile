@@ -63,7 +63,8 @@ views: | $(FINAL_RESULTS)/6_final.odb
 	VCB_ODB=$(FINAL_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=slow VCB_WHAT=abstract \
 	  openroad -no_init -no_splash -exit scripts/write_views.tcl
 	for corner in slow fast; do \
-	  cp $(SIGNOFF_SPEF)/$$corner*.spef $(VIEWS)/vcb_$$corner.spef; \
+	  flavour=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  cp $(SIGNOFF_SPEF)/$$flavour.spef $(VIEWS)/vcb_$$corner.spef || exit 1; \
 	  VCB_ODB=$(FINAL_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=$$corner VCB_WHAT=timing \
 	    VCB_SPEF=$(VIEWS)/vcb_$$corner.spef openroad -no_init -no_splash -exit scripts/write_views.tcl || exit 1; \
 	done
