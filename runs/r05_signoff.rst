@@ -28,7 +28,11 @@ SIGNOFF_ARGS=--record`` in the same clone ran the command again (19 minutes,
     SIGNOFF OPEN vcb (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 and then ran the project's own checks (``make -k own-checks``) and the views.
-The figures below are the same in both runs.
+The figures below are the same in both runs. The views of that pass were
+written without parasitics, because ``make views`` asked for files that the
+sign-off does not write, and nothing failed; after the fix (the SS and FF
+SPEF, and a stop when one is missing, seen once on a missing file) ``make
+views`` was run again in the clone and wrote both timing views with them.
 
 Stage figures
 -------------
