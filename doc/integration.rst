@@ -16,10 +16,12 @@ view               content
 GDS                ``vcb.gds``, the routed block with fill
 LEF                ``vcb.lef``, abstract with pins on M1 to M7 and the
                    M7 supply straps as pins
-Liberty            ``vcb_ss.lib`` and ``vcb_ff.lib``, each written in a
-                   session with that corner alone
+Liberty            ``vcb_slow.lib`` (SS) and ``vcb_fast.lib`` (FF), each
+                   written in a session with that corner alone, from the
+                   functional SDC without its driving cells
 netlist            ``vcb.v``, the final netlist with scan stitched
-SPEF               ``vcb_ss.spef`` and ``vcb_ff.spef``
+SPEF               ``vcb_slow.spef`` and ``vcb_fast.spef``, the sign-off's
+                   own extraction
 SDC                ``func.sdc`` and ``shift.sdc`` as used at sign-off
 ================== =========================================================
 
