@@ -17,8 +17,8 @@ checks fail: hold on one or two scan-input endpoints (-9.5 ps at SS), the
 clock-pin slew of six registers (137 ps against 60 ps at TT), and the slew
 of one 108-pin net (327 ps against 320 ps at FF). The global-route
 congestion target is missed after three attempts. The ECO stage that was to
-mend the hold and slew misses stops in detailed routing. Every miss stands
-in `signoff/pending`.
+mend the hold and net-slew misses stops in detailed routing. Every miss stands
+in `signoff/pending`, so the sign-off reads SIGNOFF OPEN.
 
 ## RTL freeze
 
