@@ -36,7 +36,7 @@ ci: test coverage mutants ci-place check-reset-x check-reset-x-fails
 	@echo "ci: 7 passed, 0 failed"
 
 # the project's own checks of the built block, each also shown to fail on a bad input
-VT_ODB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+VT_ODB = $(BUILT_ODB)
 
 check-vt:
 	VCB_ODB=$(VT_ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl

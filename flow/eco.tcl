@@ -104,14 +104,23 @@ dict for {name pins} $after {
     incr touched
   }
 }
+# new, resized and moved cells
 set added 0
 set resized 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} {
     incr added
-  } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master start_location
+  if {$start_master ne [[$inst getMaster] getName]} {
     incr resized
+    lappend changed $inst
+  } elseif {$start_location ne [$inst getLocation]} {
+    lappend changed $inst
   }
 }
 puts "eco: $added cells added, $resized resized, $touched nets to route again"
@@ -133,13 +142,6 @@ proc eco_destroy_wires_of {inst} {
   return $count
 }
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed $inst
-  }
-}
 set dbu [$block getDbUnitsPerMicron]
 set reach_x [expr {2 * $dbu}]
 set reach_y [expr {round(0.3 * $dbu)}]

@@ -8,6 +8,8 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/vcb/eco
 # the layout that make signoff and the own checks judge: base, the flow's route, or eco once make eco has run
 VARIANT ?= base
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vcb/$(VARIANT)
+# the database that the own checks of a built block read: the judged layout once it exists, else the placement
+BUILT_ODB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
 FLOW_THREADS = 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.

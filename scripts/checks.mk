@@ -1,6 +1,5 @@
 CHECK_DIR = build/checks
 CHECK_RESULTS = build/flow/results/asap7/vcb/base
-CHECK_FINAL = build/flow/results/asap7/vcb/$(or $(VARIANT),base)
 CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
@@ -18,7 +17,7 @@ $(CHECK_DIR)/cells.v:
 	yosys -q -p "$(foreach lib,$(CHECK_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # scan shift through every chain, on the final database once it exists
-SCAN_ODB = $(or $(VCB_ODB),$(firstword $(wildcard $(CHECK_FINAL)/6_final.odb) $(CHECK_RESULTS)/3_place.odb))
+SCAN_ODB = $(or $(VCB_ODB),$(BUILT_ODB))
 
 define scan_netlist
 mkdir -p $(1)

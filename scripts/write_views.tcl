@@ -36,11 +36,9 @@ foreach line [split $sdc_text "\n"] {
 close $sdc_out
 set ::clock_tree_built 1
 read_sdc $sdc_copy
-if {$::env(VCB_WHAT) eq "timing"} {
-  # a timing view needs the extracted parasitics of its corner
-  if {![file exists $::env(VCB_SPEF)]} {
-    error "write_views: no parasitics at $::env(VCB_SPEF)"
-  }
-  read_spef $::env(VCB_SPEF)
+# a timing view needs the extracted parasitics of its corner
+if {![file exists $::env(VCB_SPEF)]} {
+  error "write_views: no parasitics at $::env(VCB_SPEF)"
 }
+read_spef $::env(VCB_SPEF)
 write_timing_model -library_name vcb_$corner $views/vcb_$corner.lib
