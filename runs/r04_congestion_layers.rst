@@ -16,8 +16,8 @@ capacity that remains after blockages and adjustments.
 
 In a second trial (r04b) the same database was routed globally with the
 platform's adjustments but with M1 open to signal nets (clocks stayed on M2
-to M7), so that pins could join on M1 without climbing to M2. The issue's
-layer rule allows M1 to M7.
+to M7), so that pins could join on M1 without climbing to M2. The layer
+target allows signals on M1 to M7.
 
 ============= ================ ================= =================
 layer         r01 (0.25 each)  r04a (0.45, 0.35, r04b (M1 open)

@@ -30,7 +30,10 @@ a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Figures are from run r05 (`runs/r05_signoff.rst`) unless marked.
+Figures are from run r05 (`runs/r05_signoff.rst`) unless marked. Run r05 was
+placed from commit caca283, given its clock tree and routes from commit
+2a3bc5b and judged at commit 5f5868c; its RTL is that of commit 0ecd66f, which
+is also the RTL of every bench figure here.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
@@ -41,7 +44,7 @@ Figures are from run r05 (`runs/r05_signoff.rst`) unless marked.
 | cells at synthesis | about 50,000 | 46,301 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
-| latency, complete message to port | at most 84 cycles | 83 cycles port to port, root and right child | met in the bench |
+| latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um, 45.6% placed | met |
 | SLVT share | at most 28% of cells | 22.8% of 50,814 cells (final layout) | met |
 | global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.40%, M3 5.27%, M4 0.91%, M5 0.75% | missed after three attempts, pending |
