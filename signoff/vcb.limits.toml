@@ -77,3 +77,8 @@ max = 5
 figure = "engine_cycles_per_row"
 value = "bench_cycles_per_row * bench_engines"
 max = 160.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 33080.0
+max = 33095.0
