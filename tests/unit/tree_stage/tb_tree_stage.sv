@@ -164,6 +164,34 @@ module tb_tree_stage;
     .out_last(out_last)
   );
 
+  // the pending memory's rules at its wrapper's pins
+  int    pending_checks;
+  int    pending_errors;
+  int    pending_reported;
+  initial pending_reported = 0;
+  string pending_first;
+
+  pending_memory_checker u_pending_check (
+    .clk(clk),
+    .judging(1'b1),
+    .scan_en(dut_tree.u_pending.scan_en),
+    .request(dut_tree.u_pending.request),
+    .write(dut_tree.u_pending.write),
+    .address(dut_tree.u_pending.address),
+    .write_data(dut_tree.u_pending.write_data),
+    .read_data(dut_tree.u_pending.read_data),
+    .checks(pending_checks),
+    .errors(pending_errors),
+    .first_error(pending_first)
+  );
+
+  always @(posedge clk) begin
+    if (pending_errors != pending_reported) begin
+      pending_reported = pending_errors;
+      error($sformatf("pending memory: %0d rule violations, first: %s", pending_errors, pending_first));
+    end
+  end
+
   digest_tx dut_tx (
     .clk(clk),
     .rst(rst),
@@ -988,6 +1016,7 @@ module tb_tree_stage;
       scenario_reset("reset");
     end
 
+    $display("pending memory: %0d checks at the wrapper pins, %0d failed", pending_checks, pending_errors);
     $display("%0d passed, %0d failed", passed, failed_scenarios);
     if (failed_scenarios > 0 || passed == 0) begin
       $fatal(1, "tree_stage bench failed");
