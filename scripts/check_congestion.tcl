@@ -22,27 +22,8 @@ for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLaye
   lappend layers [$tech findRoutingLayer $level]
 }
 
-# routed usage of every gcell
-foreach layer $layers {
-  set values {}
-  for {set x 0} {$x < $columns} {incr x} {
-    for {set y 0} {$y < $rows} {incr y} {
-      lappend values [$grid getCapacity $layer $x $y] [$grid getUsage $layer $x $y]
-    }
-  }
-  set routed([$layer getName]) $values
-}
-
-# The router saves blockages and layer adjustments as usage of the full track count. Routing again with
-# every net set aside, in this session only, leaves that reduction alone, so wires and available tracks
-# can be told apart.
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    $net setSpecial
-  }
-}
-global_route -allow_congestion
-set grid [$block getGCellGrid]
+source [file join [file dirname [info script]] gcell_usage.tcl]
+set usage [gcell_usage $block $layers]
 
 set total_overflow 0
 set failures 0
@@ -55,15 +36,13 @@ foreach layer $layers {
   set gcells 0
   set crowded 0
   set overflow 0
+  set values [dict get $usage $name]
   set index 0
   for {set x 0} {$x < $columns} {incr x} {
     for {set y 0} {$y < $rows} {incr y} {
-      set capacity [lindex $routed($name) $index]
-      set usage [lindex $routed($name) [expr {$index + 1}]]
+      set available [lindex $values $index]
+      set wires [lindex $values [expr {$index + 1}]]
       incr index 2
-      set reduction [$grid getUsage $layer $x $y]
-      set available [expr {$capacity - $reduction}]
-      set wires [expr {$usage - $reduction}]
       if {$wires > $available} {
         set overflow [expr {$overflow + $wires - $available}]
       }

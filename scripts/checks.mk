@@ -3,7 +3,8 @@ CHECK_RESULTS = build/flow/results/asap7/vcb/base
 CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: check-scan check-scan-fails check-reset-x check-reset-x-fails check-congestion check-congestion-fails
+.PHONY: check-scan check-scan-fails check-reset-x check-reset-x-fails check-congestion check-congestion-fails \
+  congestion-count
 
 # cell models from the kit's Liberty, and the benches' clock gate, which Yosys leaves out
 CHECK_LIBERTY = $(foreach vt,RVT LVT SLVT,$(filter-out %_FAKE.lib,\
@@ -73,6 +74,14 @@ check-congestion:
 	mkdir -p $(CHECK_DIR)/congestion
 	VCB_ODB=$(CONGESTION_ODB) $(CHECK_OPENROAD) scripts/check_congestion.tcl | tee $(CHECK_DIR)/congestion/check.log
 	grep -q '^check_congestion: PASS' $(CHECK_DIR)/congestion/check.log
+
+# what lies under the crowded gcells, and a picture of cell density beside them
+congestion-count:
+	mkdir -p $(CHECK_DIR)/congestion
+	VCB_ODB=$(CONGESTION_ODB) VCB_COUNT_CSV=$(CHECK_DIR)/congestion/count.csv $(CHECK_OPENROAD) \
+	  scripts/congestion_count.tcl | tee $(CHECK_DIR)/congestion/count.log
+	grep -q '^congestion_count: done' $(CHECK_DIR)/congestion/count.log
+	python3 scripts/density_picture.py $(CHECK_DIR)/congestion/count.csv $(CHECK_DIR)/congestion/density.png
 
 # the same database routed again with every routing layer's capacity halved
 check-congestion-fails:
