@@ -203,9 +203,11 @@ proc vcb_port_arrivals {} {
 # Late port registers come earlier by one buffer level. Where most registers of a leaf net are late port registers
 # (a whole group, such as the digest port's control registers, 46 ps after the mean in one trial), the leaf's buffer
 # moves from its parent net to the parent's parent, so the group keeps its own driver and edge. A lone late register
-# (a scan-chain end behind a clock gate) moves from its leaf net to that net's parent. Moves only go to nets that a
-# clock buffer drives, never to a clock gate's output. One round: the bound is set above the spread of whole groups
-# that stay in place.
+# (a scan-chain end behind a clock gate) gets a clock buffer of its own beside it, fed from the parent's parent.
+# Run r05 had moved such registers bare onto the parent net, and after routing their clock pins sat at the end of
+# long wires (137 ps of slew at TT, limit 60). Both moves need clock buffers, not gates, on the two levels they
+# skip, so that no register leaves its gate. One round: the bound is set above the spread of whole groups that
+# stay in place.
 proc vcb_is_clock_buffer {iterm} {
   return [expr {$iterm ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]}]
 }
@@ -219,6 +221,8 @@ proc vcb_leaf_registers {net} {
   }
   return $count
 }
+
+set ::vcb_port_buffers 0
 
 proc vcb_pull_port_registers {share_pct} {
   estimate_parasitics -placement
@@ -253,8 +257,8 @@ proc vcb_pull_port_registers {share_pct} {
         puts "$leaf_name: [llength $members] late port registers on $clock, left: a clock gate drives its parent"
         continue
       }
+      set grandparent [[[$parent_driver getInst] findITerm A] getNet]
       if {2 * [llength $members] > [vcb_leaf_registers $leaf]} {
-        set grandparent [[[$parent_driver getInst] findITerm A] getNet]
         if {![vcb_is_clock_buffer [vcb_driver_iterm $grandparent]]} {
           puts "$leaf_name: [llength $members] late port registers on $clock, left: no clock buffer two levels up"
           continue
@@ -270,10 +274,14 @@ proc vcb_pull_port_registers {share_pct} {
         foreach member $members {
           lassign $member inst arrival
           set clock_pin [$inst findITerm CLK]
-          $clock_pin disconnect
-          $clock_pin connect $parent
-          puts [format "[$inst getName]: %.1f ps on $clock, mean %.1f, moved from $leaf_name to [$parent getName]" \
-            $arrival $mean]
+          lassign [vcb_iterm_center $clock_pin] x y
+          set buffer [vcb_buffer_pin $clock_pin $x $y "vcb_clkbuf_port_$::vcb_port_buffers"]
+          incr ::vcb_port_buffers
+          set input [$buffer findITerm A]
+          $input disconnect
+          $input connect $grandparent
+          puts [format "[$inst getName]: %.1f ps on $clock, mean %.1f, moved from $leaf_name to a buffer of its own on %s" \
+            $arrival $mean [$grandparent getName]]
           incr moved
         }
       }

@@ -57,7 +57,15 @@ export POST_RESIZE_TCL = $(VCB_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(VCB_FLOW)/detail_place_post.tcl
 # routed wires and the tree cost the engines' loop about 15 ps after global route (run r03): repair aims 20 ps above zero
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+# Routing took up to 20 ps of hold from the global-route estimate (run r05: +10 ps there, -9.5 ps at sign-off),
+# most of it on registers whose clock pins the tree step had left at the end of long wires. A margin of 25 ps
+# asked for over 9,000 hold buffers on the shift paths and still missed (trial e1, placed at a density of 0.36),
+# so the margin is 15 ps and the clock pins get near drivers instead.
+export HOLD_SLACK_MARGIN = 15
+# Extraction put a 108-load leaf net of the half-round counter's low bit 7 ps over the 320 ps slew limit, which
+# repair had met on estimates (run r05), so repair aims 20% inside the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree
