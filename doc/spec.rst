@@ -99,7 +99,9 @@ cycles against 6,827 cycles of hashing at three engines, so the gather never
 limits the rate.
 
 The SRAM read data (218 ps clock to output, typical view only) is registered
-at the macro before any logic. SRAM inputs come from registers placed in the
+at the macro before any logic. That register loads only in the cycle after a
+read and holds in every other cycle, so no logic ever sees the macro's output
+of a cycle without a read. SRAM inputs come from registers placed in the
 macros' pin channels.
 
 Batches do not overlap, and LDE beats are accepted only for a started batch.
