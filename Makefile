@@ -52,29 +52,89 @@ power-sources: | $(FLOW_RESULTS)/2_floorplan.odb
 	VCB_ODB=$(FLOW_RESULTS)/2_floorplan.odb VCB_SOURCES=signoff/power_sources.toml \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
-# hand-off views from the final database; SPEF comes from the sign-off's own extraction
-VIEWS = build/views
-SIGNOFF_SPEF = build/signoff/vcb/parasitics
+# hand-off views of the judged layout; SPEF comes from the sign-off's own extraction, and the comparison reads the
+# sign-off's own timing, so all three can be pointed at another run
+VIEWS ?= build/views
+VIEWS_WORK ?= $(VIEWS)-work
+SIGNOFF_SPEF ?= build/signoff/vcb/parasitics
+SIGNOFF_TIMING ?= build/signoff/vcb/timing
+VIEWS_ODB = $(FINAL_RESULTS)/6_final.odb
+VIEWS_THREADS ?= 1
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_CORNERS = SS FF
+VIEWS_MODES = func shift
+VIEWS_TIMING = $(addprefix views-timing-,$(VIEWS_CORNERS))
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(addprefix views-sdc-$(mode)-,$(VIEWS_CORNERS)))
+VIEWS_FLAT = $(foreach mode,$(VIEWS_MODES),$(addprefix views-flat-$(mode)-,$(VIEWS_CORNERS)))
+VIEWS_MODEL = $(addprefix views-model-,$(VIEWS_CORNERS))
 
-views: | $(FINAL_RESULTS)/6_final.odb
+.PHONY: views-abstract $(VIEWS_TIMING) $(VIEWS_SDC) $(VIEWS_FLAT) $(VIEWS_MODEL) check-views check-views-fails
+
+# one session a corner and mode, so make -j runs them side by side
+views: views-abstract $(VIEWS_TIMING) $(VIEWS_SDC)
+
+views-abstract: | $(VIEWS_ODB)
 	mkdir -p $(VIEWS)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/vcb.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	VCB_ODB=$(FINAL_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=slow VCB_WHAT=abstract \
-	  openroad -no_init -no_splash -exit scripts/write_views.tcl
-	for corner in slow fast; do \
-	  flavour=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
-	  cp $(SIGNOFF_SPEF)/$$flavour.spef $(VIEWS)/vcb_$$corner.spef || exit 1; \
-	  VCB_ODB=$(FINAL_RESULTS)/6_final.odb VCB_VIEWS=$(VIEWS) VCB_CORNER=$$corner VCB_WHAT=timing \
-	    VCB_SPEF=$(VIEWS)/vcb_$$corner.spef openroad -no_init -no_splash -exit scripts/write_views.tcl || exit 1; \
-	done
+	$(PYTHON_EXE) scripts/gds_fill.py $(VIEWS)/vcb.gds
+	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_WHAT=abstract \
+	  $(VIEWS_OPENROAD) scripts/write_views.tcl
+
+$(VIEWS_TIMING): views-timing-%: | $(VIEWS_ODB)
+	mkdir -p $(VIEWS)
+	cp $(SIGNOFF_SPEF)/$*.spef $(VIEWS)/vcb_$*.spef
+	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_CORNER=$* VCB_WHAT=timing \
+	  VCB_SPEF=$(VIEWS)/vcb_$*.spef $(VIEWS_OPENROAD) scripts/write_views.tcl
+
+# hand-off SDC of each mode and corner, with the mean clock arrival written in
+$(VIEWS_SDC): views-sdc-%: | $(VIEWS_ODB)
+	VCB_ODB=$(VIEWS_ODB) VCB_MODE=$(word 1,$(subst -, ,$*)) VCB_CORNER=$(word 2,$(subst -, ,$*)) \
+	  VCB_SPEF=$(SIGNOFF_SPEF)/$(word 2,$(subst -, ,$*)).spef VCB_WORK=$(VIEWS_WORK) \
+	  VCB_SDC_OUT=$(VIEWS)/vcb_$(subst -,_,$*).sdc VCB_ARRIVAL_OUT=$(VIEWS_WORK)/clock_arrival_$(subst -,_,$*).tsv \
+	  $(VIEWS_OPENROAD) scripts/clock_arrival.tcl
+
+# port slacks of the hand-off SDC on the routed layout, flat, and of the Liberty view in a wrapper
+$(VIEWS_FLAT): views-flat-%: | $(VIEWS_ODB)
+	VCB_TIMING=flat VCB_CORNER=$(word 2,$(subst -, ,$*)) VCB_ODB=$(VIEWS_ODB) \
+	  VCB_SPEF=$(SIGNOFF_SPEF)/$(word 2,$(subst -, ,$*)).spef VCB_SDC=$(VIEWS)/vcb_$(subst -,_,$*).sdc \
+	  VCB_WORK=$(VIEWS_WORK) VCB_PORTS_OUT=$(VIEWS_WORK)/ports_flat_$(subst -,_,$*).tsv \
+	  $(VIEWS_OPENROAD) scripts/port_timing.tcl
+
+$(VIEWS_MODEL): views-model-%:
+	VCB_TIMING=model VCB_CORNER=$* VCB_LIBERTY=$(VIEWS)/vcb_$*.lib VCB_SDC=$(VIEWS)/vcb_func_$*.sdc \
+	  VCB_WORK=$(VIEWS_WORK) VCB_PORTS_OUT=$(VIEWS_WORK)/ports_model_$*.tsv sta -no_init -no_splash -exit scripts/port_timing.tcl
+
+compare_views = VCB_LEF=$(1) VCB_LIBERTY_DIR=$(VIEWS) VCB_FLAT_DIR=$(2) VCB_MODEL_DIR=$(VIEWS_WORK) \
+  VCB_SIGNOFF_TIMING=$(SIGNOFF_TIMING) tclsh scripts/compare_views.tcl
+
+# the views against the interface and the sign-off's flat timing
+check-views: $(VIEWS_FLAT) $(VIEWS_MODEL)
+	$(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK)) | tee $(VIEWS_WORK)/compare.log; test $${PIPESTATUS[0]} -eq 0
+
+# A copy of the abstract with lde_tvalid on the north edge, and flat timing of a copy of the functional SS constraints
+# whose LDE input budget is 600 ps, must each fail for that reason.
+check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
+	mkdir -p $(VIEWS_WORK)/spoiled
+	tclsh scripts/spoil_lef.tcl $(VIEWS)/vcb.lef $(VIEWS_WORK)/spoiled/vcb.lef
+	! $(call compare_views,$(VIEWS_WORK)/spoiled/vcb.lef,$(VIEWS_WORK)) > $(VIEWS_WORK)/spoiled/lef.log
+	grep -q '^compare_views: FAIL lef: lde_tvalid is on the north edge' $(VIEWS_WORK)/spoiled/lef.log
+	cp $(VIEWS_WORK)/ports_flat_*.tsv $(VIEWS_WORK)/spoiled/
+	sed 's/_late + 578}/_late + 600}/' $(VIEWS)/vcb_func_SS.sdc > $(VIEWS_WORK)/spoiled/vcb_func_SS.sdc
+	! cmp -s $(VIEWS)/vcb_func_SS.sdc $(VIEWS_WORK)/spoiled/vcb_func_SS.sdc
+	VCB_TIMING=flat VCB_CORNER=SS VCB_ODB=$(VIEWS_ODB) VCB_SPEF=$(SIGNOFF_SPEF)/SS.spef \
+	  VCB_SDC=$(VIEWS_WORK)/spoiled/vcb_func_SS.sdc VCB_WORK=$(VIEWS_WORK) \
+	  VCB_PORTS_OUT=$(VIEWS_WORK)/spoiled/ports_flat_func_SS.tsv $(VIEWS_OPENROAD) scripts/port_timing.tcl
+	! $(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK)/spoiled) > $(VIEWS_WORK)/spoiled/sdc.log
+	grep -q '^compare_views: FAIL sdc: func SS lde_tvalid setup' $(VIEWS_WORK)/spoiled/sdc.log
+	! grep -q '^compare_views: FAIL lef' $(VIEWS_WORK)/spoiled/sdc.log
 
 # the whole sign-off from a clean checkout: flow to GDS, the command, the project's own checks, then the views
 # (VARIANT=eco judges the layout of make eco instead)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: | $(FINAL_RESULTS)/6_final.odb
 	status=0; $(SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	  $(MAKE) -k own-checks || status=1; $(MAKE) views || status=1; exit $$status
+	  $(MAKE) -k own-checks || status=1; $(MAKE) -j4 views || status=1; \
+	  $(MAKE) -j4 -k check-views check-views-fails || status=1; exit $$status
 
 $(FLOW_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -1,41 +1,117 @@
 Integration notes
 =================
 
-The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Each copy
-is the same flat macro with the same views. This note gives what the
-top-level owner needs beyond doc/interface.rst.
+The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Every
+copy is the same flat macro of 199.26 x 166.05 um with the same views. These
+notes give what the top-level owner needs beyond the interface document
+(Interface of vcb). The block is not signed off yet, and every figure below
+comes from run r05, whose routed layout the views describe. The figures will
+be renewed from the final run, so those that depend on the layout stand in one
+table under Figures.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``:
+``make views`` writes the hand-off views of the judged layout into
+``build/views``. Each Liberty view and each SDC is written in an OpenROAD
+session of its own, so ``make -j4 views`` runs them side by side. The
+variables ``FINAL_RESULTS``, ``SIGNOFF_SPEF`` and ``VIEWS`` point the target
+at another routed database, its sign-off extraction and another folder.
+``make check-views`` holds the views to the interface and to the layout's
+flat timing (run record Views comparison).
 
-================== =========================================================
-view               content
-================== =========================================================
-GDS                ``vcb.gds``, the routed block with fill
-LEF                ``vcb.lef``, abstract with pins on M1 to M7 and the
-                   M7 supply straps as pins
-Liberty            ``vcb_slow.lib`` (SS) and ``vcb_fast.lib`` (FF), each
-                   written in a session with that corner alone, from the
-                   functional SDC without its driving cells
-netlist            ``vcb.v``, the final netlist with scan stitched
-SPEF               ``vcb_slow.spef`` and ``vcb_fast.spef``, the sign-off's
-                   own extraction
-SDC                ``func.sdc`` and ``shift.sdc`` as used at sign-off
-================== =========================================================
+========================================== ====================================================
+view                                       content
+========================================== ====================================================
+``vcb.gds``                                the flow's stream of the routed block, with its tap,
+                                           filler and decap cells
+``vcb.lef``                                abstract with every signal pin on M4 or M5, the M7
+                                           supply straps as pins, and obstructions on M1 to M7
+``vcb_SS.lib``, ``vcb_FF.lib``             timing views at SS and FF, each written with that
+                                           corner alone loaded, from the functional constraints
+                                           without their driving cells
+``vcb.v``                                  final netlist with the scan chains stitched, without
+                                           tap, filler and decap cells
+``vcb_SS.spef``, ``vcb_FF.spef``           the sign-off's own extraction
+``vcb_func_SS.sdc``, ``vcb_func_FF.sdc``   functional constraints at SS and FF
+``vcb_shift_SS.sdc``, ``vcb_shift_FF.sdc`` shift constraints at SS and FF
+========================================== ====================================================
 
-Every figure that rests on the SRAMs' typical-only views is an estimate, and
-so is every Liberty arc through an SRAM.
+The kit has one set of extraction rules, so the SS and FF parasitics are the
+same file. Its SRAMs are abstracts without layout, so ``fakeram_256x64`` and
+``fakeram7_64x256`` stand in the stream as empty cells. The kit's deck has no
+density rule, and the stream holds no metal fill.
+
+The block's constraints take the port budgets from the mean clock arrival at
+its registers, through a procedure of the sign-off's SDC library that searches the layout. The
+hand-off SDC is generated from them by ``scripts/clock_arrival.tcl``, with the
+arrivals written in as figures, and needs no other file. It counts each
+budget from the register whose arrival is nearest that mean, early for hold
+and late for setup, as the block's sign-off does. Timed flat on the routed
+layout, it gives the sign-off's own port slacks within 0.01 ps in both modes
+at both corners.
+
+Figures
+-------
+
+Timing figures are in ps, with SS first and FF second. Power and IR drop are
+at TT (0.70 V), the corner of the sign-off's power check.
+
+============================================================= ==================== ====
+figure                                                        value                run
+============================================================= ==================== ====
+mean ``core_clk`` insertion delay from the pin                306.5, 184.5         r05
+``core_clk`` insertion delay range, nominal, in the views     212.6 to 374.5,      r05
+                                                              136.0 to 239.0
+``core_clk`` budget reference, early and late, with ``BUFx2`` 331.0 and 383.1,     r05
+                                                              188.7 and 216.9
+mean ``ring_clk`` insertion delay from the pin                159.3, 90.2          r05
+time left for a ring link                                     3,333, 3,639         r05
+worst hold slack, LDE inputs                                  62.8, 10.7           r05
+worst hold slack, ``dig_tready``                              45.0, 16.4           r05
+worst hold slack, digest outputs                              56.5, 21.7           r05
+worst hold slack, ``lde_tready``                              167.0, 82.9          r05
+worst hold slack, ``done``                                    113.1, 56.9          r05
+worst hold slack, ring inputs, functional mode                41.1, 14.0           r05
+worst hold slack, ring inputs, shift mode                     28.2, 8.4            r05
+worst hold slack, ``scan_in``                                 -9.5, -1.5           r05
+static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r05
+                                                              1.14% (8.0 mV)
+power on the sustained workload, one copy                     65.3 mW, of which    r05
+                                                              47.4 mW in the SRAMs
+power on the sustained workload, 32 copies                    2.09 W               r05
+scan chain lengths in flip-flops                              679 (chains 0 to 3), r05
+                                                              678 (chains 4 to 15)
+============================================================= ==================== ====
+
+The mean insertion delays from the pin are measured by
+``scripts/write_views.tcl`` in the session that writes each Liberty view, where
+the pin has no driver. The range in the views carries no OCV derate, and its
+earliest arrival is that of an SRAM clock pin. The budget reference is the
+register nearest the mean, measured by ``scripts/clock_arrival.tcl`` with the
+block's constraints, whose ``BUFx2`` on the clock pin adds about 50 ps at SS.
+The time left for a ring link runs from the latest arrival at ``ring_out_*``
+to the latest arrival that ``ring_in_*`` accepts, each in its own copy's clock.
+The slacks are those of the hand-off SDC timed flat on the routed layout, and
+equal the sign-off's.
 
 Pins and placement
 ------------------
 
-The LDE port is on the west edge, the digest port on the east edge, and the
-ring, ``done``, scan, clock, reset and test pins on the south edge. No pin is
-on the north edge, so copies can be stacked north to south with their rings
-chained along the south edges. ``core_clk`` enters near the middle of the
-south edge.
+====================== ===== ===== ===========================================
+pins                   edge  layer position
+====================== ===== ===== ===========================================
+``lde_*``              west  M4    91.6 to 114.3 um from the south edge
+``dig_*``              east  M4    85.1 to 112.2 um from the south edge
+``core_clk``           south M5    99.7 um from the west edge
+every other signal pin south M5    104.6 to 111.5 um from the west edge
+``VDD``, ``VSS``             M7    vertical straps over the full height
+====================== ===== ===== ===========================================
+
+No pin is on the north edge. The copies are stacked north to south, and the
+north edge of each copy can abut whatever lies above it, while a routing
+channel under each copy carries its south pins. A copy flipped about the x
+axis turns its south pins up, so that two copies can share one channel.
 
 Each copy's ``lde_*`` pins face its NTT neighbour, which drives them from its
 last butterfly without a register and uses ``lde_tready`` deep in its stall
@@ -47,12 +123,43 @@ across the die.
 Clocks and resets
 -----------------
 
-``core_clk`` (1.125 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Both
-resets are asynchronous at the pin, active low, and must be held for at least
-4 cycles of their own clock with the clock running. Port budgets count from
-the mean clock arrival at the block's registers, so the top-level tree must
-deliver ``core_clk`` to each copy's pin with the insertion delay that the
-Liberty view gives.
+``core_clk`` (1.125 GHz) and ``ring_clk`` (250 MHz) are asynchronous. The port
+budgets count from the mean clock arrival at the block's registers, so the
+top-level tree must treat each copy's ``core_clk`` pin as a sink with the
+block's mean insertion delay from the pin (306.5 ps at SS and 184.5 ps at FF
+in run r05). The neighbour's registers are then clocked with the block's, and
+the budgets hold as the block's sign-off reads them.
+
+Both resets are asynchronous at the pin, active low, and are synchronized
+inside. Each must be held low for at least 4 cycles of its own clock with
+that clock running, which is 3.6 ns for ``core_rst_n`` and 16 ns for
+``ring_rst_n``. The block's constraints bound each reset wire to one
+``core_clk`` period from the pin and give it no hold check.
+
+Timing at the ports
+-------------------
+
+The Liberty views do not reproduce the block's flat timing at its ports (run
+record Views comparison). Timed with the hand-off SDC against flat timing with
+the same SDC, they read setup up to 20 ps and hold up to 144 ps optimistic at
+SS, and up to 13 ps and 92 ps at FF. The causes are three:
+
+* ``write_timing_model`` leaves out the 5% OCV derates. A derate on cell
+  delays at the top restores them on the clock-to-output arcs, but not in
+  the setup and hold values.
+* Each output has one clock-to-output arc, taken from its longest path, which
+  serves early and late analysis alike.
+* The arcs are taken with no driver on the pins, so the slew that a driver
+  gives the clock pin does not enter them.
+
+The views therefore serve placement, tree building and repair at the top, and
+the ports of every copy are signed off by flat timing with the block's
+netlist and parasitics.
+
+Flat timing at the top can read hold inside a block a few picoseconds worse
+than the block alone. The hold slacks under Figures are what each port group
+keeps at the block level. The LDE inputs keep least of the functional ports,
+10.7 ps at FF, and ``scan_in`` misses hold.
 
 Control ring
 ------------
@@ -62,6 +169,12 @@ the next copy's ``ring_in_*`` and the ring master closes the loop. A frame
 for the copy ``p`` places after the master carries hop count ``p - 1``, and
 a frame returns to the master after 32 cycles with its count unchanged. The
 master must time out, because a copy in reset breaks the ring.
+
+In a column stacked north to south, the ring leaves each copy on its south
+edge and enters the copy below on that copy's south edge, so each link runs
+past the side of one copy, about 170 um. The ring ports meet their 1.6 ns
+budgets with room to spare, and a link may take the time under Figures less
+the skew of ``ring_clk`` between the two copies.
 
 Power
 -----
@@ -73,14 +186,54 @@ VSS 10.8 um above VDD, the first VDD strap 5.4 um above the core's lower edge,
 with a feed point at every crossing of an M8 strap with an M7 strap of its own
 net: 144 points on VDD and 133 on VSS (``signoff/power_sources.toml``, written
 by ``make power-sources``).
-The static drop limit of 3% applies to the block alone; the top-level owner
-adds the drop of the chip grid.
+
+The static drop limit of 3% per rail covers the block and the chip grid
+together, since their drops add. With the block's own drop under Figures, the
+chip grid may drop 2.09% (14.6 mV) on VDD and 1.86% (13.0 mV) on VSS up to
+the block's M7 pins, at the M8 pitch above.
+
+The power figures come from the workload run of the top-level testbench at
+the signed-off period, which sustains one row every 53.3 cycles.
 
 Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``core_clk``
-with ``test_mode`` and ``scan_en`` high. The scan flip-flops have an
-inverting output, so the data leave a chain inverted once for each flip-flop.
-The reset synchronizers are outside the chains. The memories are disabled
-while ``scan_en`` is high.
+with ``test_mode`` and ``scan_en`` high. ``test_mode`` clocks the ring domain
+from ``core_clk``, and ``scan_en`` selects the scan inputs, opens every clock
+gate and disables the memories. Both are held low in functional operation.
+The chains shift at 100 MHz, and the shift constraints give every port half
+of the 10 ns cycle. The scan flip-flops have an inverting output, so a chain
+of odd length inverts the shifted data. The reset synchronizers are outside
+the chains.
+
+Estimates
+---------
+
+The SRAMs have typical views only, carried at every corner with a 10% derate.
+The earliest ``core_clk`` insertion delay in the views, at an SRAM clock pin,
+is therefore an estimate. The SRAMs' power (47.4 mW a copy) rests on
+their typical views and on the stated macro powers of the specification, so
+the power figures and the IR drop are estimates too. No port path passes
+through an SRAM.
+
+Open items
+----------
+
+These misses of run r05 stay open.
+
+======================================== ================================================
+item                                     figure
+======================================== ================================================
+hold at ``scan_in[13]``, ``scan_in[14]`` -9.5 ps at SS, -3.3 ps at TT, -1.5 ps at FF
+clock-pin slew                           137 ps at TT on 6 of 10,856 register clock pins,
+                                         limit 60 ps
+slew of one net in ``g_engine[1]``       327 ps at FF on 25 of its 108 pins, limit 320 ps
+global-route congestion                  9.40% of M2 and 5.27% of M3 gcells above 90%,
+                                         limit 2%, after three attempts
+timing ECO                               stops in detailed routing (DRT-1231), so no ECO
+                                         layout exists
+Liberty views against flat timing        up to 144 ps apart at the ports, see Timing at
+                                         the ports
+DRC                                      run on 68 of the die's 340 windows only
+======================================== ================================================
