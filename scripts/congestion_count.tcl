@@ -84,6 +84,20 @@ foreach inst [$block getInsts] {
   dict lappend cell_module $x,$y [module_of [$inst getName]]
 }
 
+# gcells that a scan flop covers: its own M2 shapes take most of the M2 tracks over it
+set flop_gcells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [gcell_x [$box xMin]]} {$x <= [gcell_x [expr {[$box xMax] - 1}]]} {incr x} {
+    for {set y [gcell_y [$box yMin]]} {$y <= [gcell_y [expr {[$box yMax] - 1}]]} {incr y} {
+      dict set flop_gcells $x,$y 1
+    }
+  }
+}
+
 # gcells each net's guides cross on the judged layers
 set net_gcells [dict create]
 foreach net [$block getNets] {
@@ -113,24 +127,47 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] gcell_usage.tcl]
 set usage [gcell_usage $block $layers]
 
-# crowded gcells
+# crowded gcells, over scan flops and elsewhere, and by the tracks left to wires
 set hot [dict create]
 foreach name $judged {
   set values [dict get $usage $name]
   set index 0
   set count 0
+  set counts [dict create]
+  set tracks [dict create]
   for {set x 0} {$x < $columns} {incr x} {
     for {set y 0} {$y < $rows} {incr y} {
       set available [lindex $values $index]
       set wires [lindex $values [expr {$index + 1}]]
       incr index 2
-      if {($available > 0 || $wires > 0) && $wires > $usage_limit * $available} {
+      if {$available <= 0 && $wires <= 0} {
+        continue
+      }
+      set place [expr {[dict exists $flop_gcells $x,$y] ? "flop" : "other"}]
+      set range [expr {$available <= 3 ? "0-3" : ($available <= 6 ? "4-6" : "7+")}]
+      dict incr counts $place,all
+      dict incr tracks $range,all
+      if {$wires > $usage_limit * $available} {
         dict lappend hot $x,$y $name
         incr count
+        dict incr counts $place,hot
+        dict incr tracks $range,hot
       }
     }
   }
   puts [format "congestion_count: %s crowded gcells %d" $name $count]
+  foreach place {flop other} label {"over scan flops" "elsewhere"} {
+    set all [expr {[dict exists $counts $place,all] ? [dict get $counts $place,all] : 0}]
+    set crowded [expr {[dict exists $counts $place,hot] ? [dict get $counts $place,hot] : 0}]
+    puts [format "congestion_count: %s %-15s %6d gcells, %5d crowded (%4.1f%%)" $name $label $all $crowded \
+      [expr {$all ? 100.0 * $crowded / $all : 0}]]
+  }
+  foreach range {0-3 4-6 7+} {
+    set all [expr {[dict exists $tracks $range,all] ? [dict get $tracks $range,all] : 0}]
+    set crowded [expr {[dict exists $tracks $range,hot] ? [dict get $tracks $range,hot] : 0}]
+    puts [format "congestion_count: %s %-3s tracks free %6d gcells, %5d crowded (%4.1f%%)" $name $range $all $crowded \
+      [expr {$all ? 100.0 * $crowded / $all : 0}]]
+  }
 }
 
 # density under crowded gcells against the placed average, over a window of 5 x 5 gcells
