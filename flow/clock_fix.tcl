@@ -85,7 +85,7 @@ proc vcb_buffer_sram_clocks {} {
   return $count
 }
 
-# A register whose clock net is an inner tree net (every other load a buffer) and whose driver is more than
+# A register whose clock net is an inner tree net (no other register on it) and whose driver is more than
 # max_um away gets a buffer of its own beside it, so that its clock pin sees the edge of a near driver. The long
 # wire then ends on a buffer input, as the tree's other branches do.
 proc vcb_buffer_lone_clock_sinks {max_um} {
@@ -105,9 +105,11 @@ proc vcb_buffer_lone_clock_sinks {max_um} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    # the tree's dummy loads (clkload inverters) and clock gates are no registers: in run r07 a dummy load beside
+    # u_tree_stage/u_pending/read_done hid it, 113 um from its driver (85 ps of slew at TT)
     set registers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
         incr registers
       }
     }
