@@ -118,8 +118,13 @@ foreach net [$block getNets] {
     }
   }
   if {$cells ne {}} {
-    set driver [$net get1stSignalInput 0]
-    set owner [expr {$driver ne "NULL" ? [module_of [[$driver getInst] getName]] : "ports"}]
+    set owner ports
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set owner [module_of [[$iterm getInst] getName]]
+        break
+      }
+    }
     dict set net_gcells [$net getName] [list $owner [lsort -unique $cells]]
   }
 }
