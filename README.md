@@ -6,56 +6,58 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![routed vcb, run r05](runs/r05_signoff.png)
+![routed vcb, run r07](runs/r07_signoff.png)
 
-The block is not signed off. Run r05 took a clean checkout through the whole
-flow to GDS and ran every sign-off check in both modes at SS, TT and FF
-(`runs/r05_signoff.rst`): 24 checks pass, among them DRC (on a sample of 68
-of 340 windows), LVS, IR drop, power, gate-level runs, equivalence, RTL
-match, crossings and coverage, and setup meets timing by 23.4 ps. Three
-checks fail: hold on one or two scan-input endpoints (-9.5 ps at SS), the
-clock-pin slew of six registers (137 ps against 60 ps at TT), and the slew
-of one 108-pin net (327 ps against 320 ps at FF). The global-route
-congestion target is missed after three attempts. The ECO stage that was to
-mend the hold and net-slew misses stops in detailed routing. Every miss stands
-in `signoff/pending`, so the sign-off reads SIGNOFF OPEN.
+The block is not signed off. Run r07 took a clean checkout, with the locked
+limits beside it, through the whole flow to GDS and ran every sign-off check
+in both modes at SS, TT and FF (`runs/r07_signoff.rst`). Setup meets timing
+by 18.8 ps and hold by 3.1 ps, net slew and capacitance pass, and DRC (on a
+sample of 68 of 340 windows), LVS, IR drop, power, gate-level runs,
+equivalence, RTL match, crossings, coverage, mutants and the goals pass. One
+register clock pin of 10,856 reads 85.4 ps of slew at TT against 60 ps; its
+cause is mended at the tree step and run r08 takes it from there. The
+global-route congestion target is missed after six attempts, and the
+Liberty views do not reproduce the block's flat port timing. Every miss
+stands in `signoff/pending`.
 
 ## RTL freeze
 
 The RTL is frozen as of run r05: `ENGINES` = 3, 46,301 cells at synthesis
 (46,292 by the sign-off's count, 43,398 logic cells), outline 199.26 x 166.05
-um (33,087 um2), which gives 45.6% utilization at placement and 47.5% with
-the tree and repair buffers. From here on an RTL change needs a reason from
-a report, a review or a failing test, named in its commit.
+um (33,087 um2), which gives 45.6% utilization at placement and 48.1% with
+the tree and repair buffers (run r07). From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are from run r05 (`runs/r05_signoff.rst`) unless marked. Run r05 was
-placed from commit caca283, given its clock tree and routes from commit
-2a3bc5b and judged at commit 5f5868c; its RTL is that of commit 0ecd66f, which
-is also the RTL of every bench figure here.
+Figures are from run r07 (`runs/r07_signoff.rst`) unless marked. Run r07 was
+built from synthesis to GDS at commit bc49781 and judged at commit d9dc29d;
+its RTL is that of commit 0ecd66f, which is also the RTL of every bench
+figure here.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| core_clk setup, both modes, SS/TT/FF | no negative slack | +23.4 ps (func, SS) | met |
-| hold, both modes, SS/TT/FF | no negative slack | -9.5 ps (SS), -3.3 ps (TT), -1.5 ps (FF); 1 or 2 scan-input endpoints | missed, pending |
-| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 29.8 ps (limit 44.4); slew 137 ps on 6 of 10,856 pins | slew missed, pending |
-| electrical | Liberty's slew and capacitance | 7 pins at SS, 25 at FF over 320 ps (worst 327 ps), one net | missed, pending |
+| core_clk setup, both modes, SS/TT/FF | no negative slack | +18.8 ps (func, SS) | met |
+| hold, both modes, SS/TT/FF | no negative slack | +3.1 ps (func, FF), +7.2 ps (func, SS) | met |
+| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 33.8 ps (limit 44.4); slew 85.4 ps on 1 of 10,856 pins | slew missed, pending |
+| electrical | Liberty's slew and capacitance | worst slew 303 ps at FF (limit 320) | met |
 | cells at synthesis | about 50,000 | 46,301 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
-| outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um, 45.6% placed | met |
-| SLVT share | at most 28% of cells | 22.8% of 50,814 cells (final layout) | met |
-| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.40%, M3 5.27%, M4 0.91%, M5 0.75% | missed after three attempts, pending |
+| outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 45.6% placed | met |
+| SLVT share | at most 28% of cells | 21.6% of 53,654 cells (final layout) | met |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.34%, M3 5.44%, M4 1.00%, M5 0.64% | missed after six attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
 | static IR drop | at most 3% per rail | 1.14% (8.0 mV), fed at the assumed M8 crossings | met |
-| power | on the workload at the signed-off period | 65.3 mW at TT, 47.4 mW of it the macros' stated power | measured |
+| power | on the workload at the signed-off period | 65.5 mW at TT, 47.4 mW of it the macros' stated power | measured |
 | DRC, LVS | sign-off decks | 0 violations on 68 of 340 windows; LVS by tracing metal to pins | met as far as run |
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
 | gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass | met |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty up to 142 ps optimistic (hold, SS) | Liberty missed, pending |
 
 ## Layout of the repository
 
@@ -93,21 +95,24 @@ runs the whole sign-off.
 ## Status
 
 Open items stand in `signoff/pending` with their figures, and the runs in
-`runs/README.md`. The bench, coverage (in CI), mutants (with one survivor in
-the pending memory's read-register enable, which only reloads the register
-in idle cycles after its data has been used), the early sign-off of the
-placed database and the project's floorplan, reset, scan, congestion and
-threshold-voltage checks run in CI or in `make signoff`, each also seen to
-fail on a spoiled input.
+`runs/README.md`. The bench, coverage (in CI), mutants, the early sign-off of
+the placed database and the project's floorplan, reset, scan, congestion,
+threshold-voltage and views checks run in CI or in `make signoff`, each also
+seen to fail on a spoiled input. The mutants keep one survivor in the
+sign-off's draw, the pending memory's read-register enable stuck at 1, which
+changes no output of the block; the tree_stage unit bench asserts the
+memory's read rule at its wrapper's pins and fails on that mutation.
 
 `make signoff` builds the flow's routed layout (the `base` variant) and
-judges it. `make eco` runs the timing ECO (`flow/eco.tcl`) on that layout
-into the `eco` variant, and `make signoff VARIANT=eco` would judge it; in
-run r05 the ECO's detailed route stopped with DRT-1231 on an SE pin in
-engine 1 in every round, so no ECO layout exists yet. The next step is a
-clock buffer of their own for the lone late port registers at the tree step
-(see `runs/r05_signoff.rst`), which should clear the clock-pin slew and the
-hold misses without an ECO.
+judges it, then runs the own checks, writes the hand-off views and compares
+them. `make eco` runs the timing ECO (`flow/eco.tcl`) on that layout into the
+`eco` variant, and `make signoff VARIANT=eco` judges it. In run r05 the ECO's
+detailed route stopped with DRT-1231 in every round, and it has not been run
+on a later layout.
+
+The congestion miss is counted in `runs/r06_congestion.rst`: four crowded M2
+gcells in five lie over scan flops, whose own M2 shapes leave one to six
+tracks for wires, so neither spreading nor padding brought M2 near 2%.
 
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
 none), the SRAMs' insides (black boxes taken as their LEF pins), and the
