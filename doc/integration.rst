@@ -5,9 +5,9 @@ The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Every
 copy is the same flat macro of 199.26 x 166.05 um with the same views. These
 notes give what the top-level owner needs beyond the interface document
 (Interface of vcb). The block is not signed off yet, and every figure below
-comes from run r05, whose routed layout the views describe. The figures will
-be renewed from the final run, so those that depend on the layout stand in one
-table under Figures.
+comes from run r07, whose routed layout the views describe, unless it names
+another run. The figures will be renewed from the final run, so those that
+depend on the layout stand in one table under Figures.
 
 Views
 -----
@@ -60,27 +60,27 @@ at TT (0.70 V), the corner of the sign-off's power check.
 ============================================================= ==================== ====
 figure                                                        value                run
 ============================================================= ==================== ====
-mean ``core_clk`` insertion delay from the pin                306.5, 184.5         r05
-``core_clk`` insertion delay range, nominal, in the views     212.6 to 374.5,      r05
-                                                              136.0 to 239.0
-``core_clk`` budget reference, early and late, with ``BUFx2`` 331.0 and 383.1,     r05
-                                                              188.7 and 216.9
-mean ``ring_clk`` insertion delay from the pin                159.3, 90.2          r05
-time left for a ring link                                     3,333, 3,639         r05
-worst hold slack, LDE inputs                                  62.8, 10.7           r05
-worst hold slack, ``dig_tready``                              45.0, 16.4           r05
-worst hold slack, digest outputs                              56.5, 21.7           r05
-worst hold slack, ``lde_tready``                              167.0, 82.9          r05
-worst hold slack, ``done``                                    113.1, 56.9          r05
-worst hold slack, ring inputs, functional mode                41.1, 14.0           r05
-worst hold slack, ring inputs, shift mode                     28.2, 8.4            r05
-worst hold slack, ``scan_in``                                 -9.5, -1.5           r05
-static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r05
+mean ``core_clk`` insertion delay from the pin                308.9, 185.9         r07
+``core_clk`` insertion delay range, nominal, in the views     209.5 to 381.6,      r07
+                                                              134.9 to 244.8
+``core_clk`` budget reference, early and late, with ``BUFx2`` 333.9 and 386.4,     r07
+                                                              190.1 and 218.7
+mean ``ring_clk`` insertion delay from the pin                159.1, 90.1          r07
+time left for a ring link                                     3,336, 3,638         r07
+worst hold slack, LDE inputs                                  64.9, 10.2           r07
+worst hold slack, ``dig_tready``                              59.6, 15.0           r07
+worst hold slack, digest outputs                              55.4, 22.0           r07
+worst hold slack, ``lde_tready``                              166.4, 83.7          r07
+worst hold slack, ``done``                                    118.7, 63.2          r07
+worst hold slack, ring inputs, functional mode                45.3, 18.6           r07
+worst hold slack, ring inputs, shift mode                     32.7, 12.5           r07
+worst hold slack, ``scan_in``                                 7.2, 3.1             r07
+static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r07
                                                               1.14% (8.0 mV)
-power on the sustained workload, one copy                     65.3 mW, of which    r05
+power on the sustained workload, one copy                     65.5 mW, of which    r07
                                                               47.4 mW in the SRAMs
-power on the sustained workload, 32 copies                    2.09 W               r05
-scan chain lengths in flip-flops                              679 (chains 0 to 3), r05
+power on the sustained workload, 32 copies                    2.10 W               r07
+scan chain lengths in flip-flops                              679 (chains 0 to 3), r07
                                                               678 (chains 4 to 15)
 ============================================================= ==================== ====
 
@@ -126,8 +126,8 @@ Clocks and resets
 ``core_clk`` (1.125 GHz) and ``ring_clk`` (250 MHz) are asynchronous. The port
 budgets count from the mean clock arrival at the block's registers, so the
 top-level tree must treat each copy's ``core_clk`` pin as a sink with the
-block's mean insertion delay from the pin (306.5 ps at SS and 184.5 ps at FF
-in run r05). The neighbour's registers are then clocked with the block's, and
+block's mean insertion delay from the pin (308.9 ps at SS and 185.9 ps at FF
+in run r07). The neighbour's registers are then clocked with the block's, and
 the budgets hold as the block's sign-off reads them.
 
 Both resets are asynchronous at the pin, active low, and are synchronized
@@ -139,10 +139,11 @@ that clock running, which is 3.6 ns for ``core_rst_n`` and 16 ns for
 Timing at the ports
 -------------------
 
-The Liberty views do not reproduce the block's flat timing at its ports (run
-record Views comparison). Timed with the hand-off SDC against flat timing with
-the same SDC, they read setup up to 20 ps and hold up to 144 ps optimistic at
-SS, and up to 13 ps and 92 ps at FF. The causes are three:
+The Liberty views do not reproduce the block's flat timing at its ports. Timed
+with the hand-off SDC against flat timing with the same SDC, the views of run
+r07 read setup up to 19.6 ps and hold up to 142.3 ps optimistic at SS, and up
+to 12.7 ps and 89.8 ps at FF. The causes are three, and were found on the
+views of run r05 (run record Views comparison):
 
 * ``write_timing_model`` leaves out the 5% OCV derates. A derate on cell
   delays at the top restores them on the clock-to-output arcs, but not in
@@ -158,8 +159,9 @@ netlist and parasitics.
 
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block alone. The hold slacks under Figures are what each port group
-keeps at the block level. The LDE inputs keep least of the functional ports,
-10.7 ps at FF, and ``scan_in`` misses hold.
+keeps at the block level. Of the functional ports the LDE inputs keep least,
+10.2 ps at FF. ``scan_in`` keeps 3.1 ps at FF, which lies within that
+difference.
 
 Control ring
 ------------
@@ -188,9 +190,9 @@ net: 144 points on VDD and 133 on VSS (``signoff/power_sources.toml``, written
 by ``make power-sources``).
 
 The static drop limit of 3% per rail covers the block and the chip grid
-together, since their drops add. With the block's own drop under Figures, the
-chip grid may drop 2.09% (14.6 mV) on VDD and 1.86% (13.0 mV) on VSS up to
-the block's M7 pins, at the M8 pitch above.
+together, since their drops add. With the block's own drop in run r07, as
+given under Figures, the chip grid may drop 2.09% (14.6 mV) on VDD and 1.86%
+(13.0 mV) on VSS up to the block's M7 pins, at the M8 pitch above.
 
 The power figures come from the workload run of the top-level testbench at
 the signed-off period, which sustains one row every 53.3 cycles.
@@ -220,20 +222,20 @@ through an SRAM.
 Open items
 ----------
 
-These misses of run r05 stay open.
+These misses of run r07 stay open.
 
 ======================================== ================================================
 item                                     figure
 ======================================== ================================================
-hold at ``scan_in[13]``, ``scan_in[14]`` -9.5 ps at SS, -3.3 ps at TT, -1.5 ps at FF
-clock-pin slew                           137 ps at TT on 6 of 10,856 register clock pins,
-                                         limit 60 ps
-slew of one net in ``g_engine[1]``       327 ps at FF on 25 of its 108 pins, limit 320 ps
-global-route congestion                  9.40% of M2 and 5.27% of M3 gcells above 90%,
-                                         limit 2%, after three attempts
-timing ECO                               stops in detailed routing (DRT-1231), so no ECO
-                                         layout exists
-Liberty views against flat timing        up to 144 ps apart at the ports, see Timing at
+clock-pin slew                           85.4 ps at TT on 1 of 10,856 register clock pins
+                                         (``u_tree_stage/u_pending/read_done``), limit
+                                         60 ps
+global-route congestion                  9.34% of M2 and 5.44% of M3 gcells above 90%,
+                                         limit 2%, after six attempts
+timing ECO                               stops in detailed routing (DRT-1231) on the
+                                         layout of run r05 and was not run on that of
+                                         run r07, so no ECO layout exists
+Liberty views against flat timing        up to 142.3 ps apart at the ports, see Timing at
                                          the ports
 DRC                                      run on 68 of the die's 340 windows only
 ======================================== ================================================
