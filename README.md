@@ -6,49 +6,63 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![routed vcb, run r07](runs/r07_signoff.png)
+![routed vcb, run r08](runs/r08_release.png)
 
-The block is not signed off. Run r07 took a clean checkout, with the locked
-limits beside it, through the whole flow to GDS and ran every sign-off check
-in both modes at SS, TT and FF (`runs/r07_signoff.rst`). Setup meets timing
-by 18.8 ps and hold by 3.1 ps, net slew and capacitance pass, and DRC (on a
-sample of 68 of 340 windows), LVS, IR drop, power, gate-level runs,
-equivalence, RTL match, crossings, coverage, mutants and the goals pass. One
-register clock pin of 10,856 reads 85.4 ps of slew at TT against 60 ps; its
-cause is mended at the tree step and run r08 takes it from there. The
-global-route congestion target is missed after six attempts, and the
-Liberty views do not reproduce the block's flat port timing. Every miss
-stands in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 is the layout of run r08 (`runs/r08_release.rst`): commit
+cdd2186 for the flow, judged at commit e972ac6, with the RTL of commit
+0ecd66f. The block is not signed off. Setup meets timing by 17.6 ps and hold
+by 2.9 ps in both modes at SS, TT and FF, the clock tree meets its slew and
+port-skew limits, and DRC (on a sample of 68 of 340 windows), LVS, IR drop,
+power, gate-level runs, equivalence, RTL match, crossings, coverage, mutants
+and the goals pass. One 108-pin net in engine 1 reads 322 ps of slew at FF
+against 320 ps on 10 of its pins. The global-route congestion target is
+missed after six attempts, the Liberty views do not reproduce the block's
+flat port timing, and the ECO stage does not route. Every miss stands in
+`signoff/pending`, and the sign-off of r08 reads SIGNOFF FAIL on the net
+slew. The release bars (`signoff run signoff/vcb.toml --release`) were run once on r08, and their verdict stands in its record.
+
+To rebuild the release from a clean checkout, with the locked limits in
+`../shared/lock` beside it:
+
+    make signoff SIGNOFF_ARGS=--record
+    make views
+
+`make signoff` builds the flow to GDS, runs the sign-off, the project's own
+checks, the hand-off views and their comparison; `build/views` then holds
+the GDS, LEF, Liberty at SS and FF, netlist, SPEF and hand-off SDCs that
+`doc/integration.rst` describes.
 
 ## RTL freeze
 
 The RTL is frozen as of run r05: `ENGINES` = 3, 46,301 cells at synthesis
 (46,292 by the sign-off's count, 43,398 logic cells), outline 199.26 x 166.05
 um (33,087 um2), which gives 45.6% utilization at placement and 48.1% with
-the tree and repair buffers (run r07). From here on an RTL change needs a
+the tree and repair buffers (run r08). From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are from run r07 (`runs/r07_signoff.rst`) unless marked. Run r07 was
-built from synthesis to GDS at commit bc49781 and judged at commit d9dc29d;
-its RTL is that of commit 0ecd66f, which is also the RTL of every bench
-figure here.
+Figures are from run r08 (`runs/r08_release.rst`) unless marked. Run r08 was
+placed at commit bc49781 (in run r07), built from the clock tree to GDS at
+commit cdd2186 and judged at commit e972ac6; its RTL is that of commit
+0ecd66f, which is also the RTL of every bench figure here.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| core_clk setup, both modes, SS/TT/FF | no negative slack | +18.8 ps (func, SS) | met |
-| hold, both modes, SS/TT/FF | no negative slack | +3.1 ps (func, FF), +7.2 ps (func, SS) | met |
-| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 33.8 ps (limit 44.4); slew 85.4 ps on 1 of 10,856 pins | slew missed, pending |
-| electrical | Liberty's slew and capacitance | worst slew 303 ps at FF (limit 320) | met |
+| core_clk setup, both modes, SS/TT/FF | no negative slack | +17.6 ps (func, SS) | met |
+| hold, both modes, SS/TT/FF | no negative slack | +2.9 ps (func, FF), +7.8 ps (func, SS) | met |
+| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 34.4 ps (limit 44.4); slew 32.6 ps | met |
+| electrical | Liberty's slew and capacitance | 322 ps at FF on 10 pins of one net (limit 320); 303 ps in run r07 | missed, pending |
 | cells at synthesis | about 50,000 | 46,301 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 45.6% placed | met |
-| SLVT share | at most 28% of cells | 21.6% of 53,654 cells (final layout) | met |
-| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.34%, M3 5.44%, M4 1.00%, M5 0.64% | missed after six attempts, pending |
+| SLVT share | at most 28% of cells | 21.6% of 53,814 cells (final layout) | met |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.31%, M3 5.45%, M4 1.01%, M5 0.60% | missed after six attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
 | static IR drop | at most 3% per rail | 1.14% (8.0 mV), fed at the assumed M8 crossings | met |
@@ -57,7 +71,7 @@ figure here.
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
 | gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass | met |
-| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty up to 142 ps optimistic (hold, SS) | Liberty missed, pending |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty off in 17 port groups (run r07: up to 142 ps optimistic, hold at SS) | Liberty missed, pending |
 
 ## Layout of the repository
 
@@ -108,7 +122,8 @@ judges it, then runs the own checks, writes the hand-off views and compares
 them. `make eco` runs the timing ECO (`flow/eco.tcl`) on that layout into the
 `eco` variant, and `make signoff VARIANT=eco` judges it. In run r05 the ECO's
 detailed route stopped with DRT-1231 in every round, and it has not been run
-on a later layout.
+on a later layout. The net-slew miss of run r08 is the kind of last
+violation that it is meant to mend.
 
 The congestion miss is counted in `runs/r06_congestion.rst`: four crowded M2
 gcells in five lie over scan flops, whose own M2 shapes leave one to six
