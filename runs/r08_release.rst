@@ -62,6 +62,12 @@ SLVT share                    21.6%                      21.6%
 scan chains                   678 to 679                 678 to 679
 ============================= ========================== ==========================
 
+The release bars, run once on the same layout (``signoff run
+signoff/vcb.toml --release``, 17 minutes on 8 threads), fail on the open
+net-slew row, as they must while anything is pending::
+
+    SIGNOFF FAIL vcb (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks on the same layout: floorplan and scan targets, SLVT share,
 scan shift of all 16 chains and the four-state reset pass, each with its
 spoiled twin failing; congestion fails (M2 9.31%, M3 5.45%, M4 1.01%, M5

@@ -21,7 +21,9 @@ against 320 ps on 10 of its pins. The global-route congestion target is
 missed after six attempts, the Liberty views do not reproduce the block's
 flat port timing, and the ECO stage does not route. Every miss stands in
 `signoff/pending`, and the sign-off of r08 reads SIGNOFF FAIL on the net
-slew. The release bars (`signoff run signoff/vcb.toml --release`) were run once on r08, and their verdict stands in its record.
+slew. The release bars (`signoff run signoff/vcb.toml --release`), run once
+on r08, read SIGNOFF FAIL (28 passed; failed: electrical), as they must
+while a miss is pending.
 
 To rebuild the release from a clean checkout, with the locked limits in
 `../shared/lock` beside it:
@@ -71,7 +73,7 @@ commit cdd2186 and judged at commit e972ac6; its RTL is that of commit
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
 | gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass | met |
-| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty off in 17 port groups (run r07: up to 142 ps optimistic, hold at SS) | Liberty missed, pending |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty off in 17 port groups, up to 137 ps optimistic (hold, SS) | Liberty missed, pending |
 
 ## Layout of the repository
 
