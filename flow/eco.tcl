@@ -1,9 +1,10 @@
-# Timing and clock ECO on the routed database, as a stage of its own.
+# Timing and electrical ECO on the routed database, as a stage of its own.
 #
-# Reads the final database of the base flow and its extracted parasitics (one SPEF, read for each corner), repairs
-# setup and hold with small margins, legalizes only the new and resized cells, reroutes the nets whose pins changed
-# and fills again. Writes 6_1_fill.odb of the eco variant, from which the flow's final report and GDS steps run.
-# Run through the flow's 'run' target, so that the platform's settings are loaded (see flow/flow.mk, 'eco').
+# Reads the final database of the base flow and its extracted parasitics (one SPEF, read for each corner), splits the
+# loads of each net whose routed slew comes near the limit, repairs setup and hold only where they fail, legalizes only
+# the new and resized cells, reroutes the nets whose pins changed (and, where the router names a pin without access,
+# that pin's net) and fills again. Writes 6_1_fill.odb of the eco variant, from which the flow's final report and GDS
+# steps run. Run through the flow's 'run' target, so that the platform's settings are loaded (see flow/flow.mk, 'eco').
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set from $::env(VCB_ECO_FROM)
@@ -72,10 +73,149 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
-# slew and capacitance first (a 108-pin net in an engine read 321 ps against Liberty's 320 in the sign-off of r05)
-repair_design -slew_margin 3 -cap_margin 3 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -setup_margin 0 -hold_margin 6 -verbose
+# Slew at the loads of a routed net. The flow's repair estimates each wire from placement, which read one 108-pin net of
+# an engine more than 20% below its routed extraction: 107 ps of wire delay between its driver (44 ps of slew) and its
+# far loads (322 ps at FF against Liberty's 320 in run r08). Upsizing its driver does not mend that (a BUFx24 still
+# gave 308 ps), so every net whose loads come within VCB_ECO_SLEW_MARGIN percent of the limit at any corner, with the
+# routed parasitics, has its loads split by place into groups of at most VCB_ECO_MAX_LOADS; the group nearest the
+# driver stays, and each other group gets a buffer of its own at its centre, driven from the net.
+set slew_margin [expr {[info exists ::env(VCB_ECO_SLEW_MARGIN)] ? $::env(VCB_ECO_SLEW_MARGIN) : 5}]
+set max_loads [expr {[info exists ::env(VCB_ECO_MAX_LOADS)] ? $::env(VCB_ECO_MAX_LOADS) : 36}]
+set slew_limit_ps 320.0
+set slew_target [expr {$slew_limit_ps * (100.0 - $slew_margin) / 100.0}]
+
+# the pins over the target, from the timer's own slew check with the limit set to the target (the tighter of the SDC
+# and Liberty limits counts)
+proc eco_slew_pins {target reports} {
+  set_max_transition $target [current_design]
+  set file $reports/eco_slew_check.rpt
+  report_check_types -max_slew -violators -max_count 100000 -digits 1 > $file
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin slew]} {
+      lappend pins $pin $slew
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# groups of loads {iterm x y} by recursive bisection along the longer side
+proc eco_bisect {loads parts} {
+  if {$parts <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set first [expr {$parts / 2}]
+  set cut [expr {round([llength $sorted] * double($first) / $parts)}]
+  return [concat [eco_bisect [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [eco_bisect [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+# a pin by its full name, as the timer names it or as the database does (which escapes the hierarchy's brackets)
+proc eco_find_iterm {block pin} {
+  set found [get_pins -quiet $pin]
+  if {[llength $found] == 1} {
+    return [sta::sta_to_db_pin $found]
+  }
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+}
+
+proc eco_iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slew_pins [eco_slew_pins $slew_target $reports]
+set slew_nets {}
+foreach {pin slew} $slew_pins {
+  set iterm [eco_find_iterm $block $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: slew check names $pin, which has no net in the database"
+  }
+  set name [[$iterm getNet] getName]
+  if {![dict exists $slew_nets $name] || [dict get $slew_nets $name] < $slew} {
+    dict set slew_nets $name $slew
+  }
+}
+puts "eco: [expr {[llength $slew_pins] / 2}] pins on [dict size $slew_nets] nets above $slew_target ps of slew"
+
+set dbu [$block getDbUnitsPerMicron]
+set split_count 0
+dict for {name slew} $slew_nets {
+  set net [$block findNet $name]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[eco_iterm_xy $iterm]]
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+    error "eco: net $name over the slew target has no cell driver or has a port; no split is defined for it"
+  }
+  set parts [expr {max(2, int(ceil(double([llength $loads]) / $max_loads)))}]
+  set groups [eco_bisect $loads $parts]
+  lassign [eco_iterm_xy $driver] dx dy
+  # the group nearest the driver stays on it
+  set nearest -1
+  set best Inf
+  set centres {}
+  foreach group $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+    lappend centres [list $cx $cy]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [expr {[llength $centres] - 1}]
+    }
+  }
+  set master [[$driver getInst] getMaster]
+  set cell [expr {[string match BUF* [$master getName]] ? [$master getName] : "BUFx10_ASAP7_75t_L"}]
+  puts "eco: net $name, [llength $loads] loads, $slew ps: $parts groups of [lmap group $groups {llength $group}]"
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    set pins [lmap load [lindex $groups $index] {
+      set iterm [lindex $load 0]
+      set found [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $found] != 1} {
+        error "eco: the timer finds no single pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set found
+    }]
+    lassign [lindex $centres $index] cx cy
+    incr split_count
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+      -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
+    puts "eco:   group $index, [llength $pins] loads, to eco_split_$split_count ($cell) at\
+      [format {%.2f %.2f} [expr {$cx / $dbu}] [expr {$cy / $dbu}]]"
+  }
+}
+
+# setup and hold only where the routed parasitics show a miss: the base layout meets both, and each repair here is
+# more cells for the router to fit among the fixed wires
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -setup_margin 0 -hold_margin 0 -verbose
+}
 
 # only new and resized cells move
 set locked {}
@@ -172,19 +312,21 @@ set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-# A pin that the router still finds without an access point (DRT-1231, named in the log) has its cell's nets
-# routed again, and the router runs once more; at most three rounds.
+# A pin that the router still finds without an access point (DRT-1231, named in the log) has the wires of its own net
+# destroyed, whatever the net's size, and those of its cell's local nets; the router then runs again, at most four
+# rounds. Destroying the local nets alone did not serve on the route of run r05, where the pin named was a scan enable.
 proc eco_pins_without_access {log} {
   set pins {}
-  if {[file exists $log]} {
-    set stream [open $log]
-    foreach line [split [read $stream] "\n"] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    close $stream
+  if {![file exists $log]} {
+    error "eco: no log $log to read the router's messages from"
   }
+  set stream [open $log]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
   return [lsort -unique $pins]
 }
 
@@ -192,6 +334,7 @@ set log $::env(VCB_ECO_LOG)
 set handled {}
 for {set round 1} {1} {incr round} {
   if {![catch {detailed_route {*}$route_args} message]} {
+    puts "eco: detailed route done in round $round"
     break
   }
   set pins {}
@@ -200,17 +343,26 @@ for {set round 1} {1} {incr round} {
       lappend pins $pin
     }
   }
-  if {$round >= 3 || ![llength $pins]} {
+  if {$round >= 4 || ![llength $pins]} {
     error "eco: detailed route failed in round $round: $message"
   }
   foreach pin $pins {
     lappend handled $pin
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
+    set iterm [eco_find_iterm $block $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin in the database"
     }
-    puts "eco: round $round, $pin has no access point; [eco_destroy_wires_of $inst] nets of [$inst getName] routed again"
+    set net [$iterm getNet]
+    set own 0
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      set own 1
+    }
+    set inst [$iterm getInst]
+    puts "eco: round $round, $pin has no access point; its net ([expr {$own ? [$net getName] : "none"}]) and\
+      [eco_destroy_wires_of $inst] local nets of [$inst getName] routed again"
   }
+  # their guides stay in the database from the global route above
 }
 
 filler_placement $::env(FILL_CELLS)
