@@ -128,8 +128,8 @@ check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	grep -q '^compare_views: FAIL sdc: func SS lde_tvalid setup' $(VIEWS_WORK)/spoiled/sdc.log
 	! grep -q '^compare_views: FAIL lef' $(VIEWS_WORK)/spoiled/sdc.log
 
-# the whole sign-off from a clean checkout: flow to GDS, the command, the project's own checks, then the views
-# (VARIANT=eco judges the layout of make eco instead)
+# the whole sign-off from a clean checkout: flow to GDS, the ECO stage on the routed layout, the command, the project's
+# own checks, then the views (VARIANT=base judges the flow's route without the ECO)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: | $(FINAL_RESULTS)/6_final.odb
 	status=0; $(SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \

@@ -5,8 +5,9 @@ FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vcb/base
 # the timing ECO on the routed block (make eco) writes the eco variant
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/vcb/eco
-# the layout that make signoff and the own checks judge: base, the flow's route, or eco once make eco has run
-VARIANT ?= base
+# the layout that make signoff and the own checks judge: eco, the ECO stage on the flow's route (built by make eco when
+# missing), or base, the flow's route itself
+VARIANT ?= eco
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vcb/$(VARIANT)
 # the database that the own checks of a built block read: the judged layout once it exists, else the placement
 BUILT_ODB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)

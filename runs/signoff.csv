@@ -1,17 +1,17 @@
 name,figure,value
 vcb,bench_cycles_per_row,53.3333
 vcb,bench_engines,3
-vcb,cell_area_um2,8264.57
+vcb,cell_area_um2,8264.98
 vcb,core_area_um2,32302.7
 vcb,die_area_um2,33087.1
 vcb,engine_cycles_per_row,160
 vcb,excepted_endpoints,98
 vcb,exceptions,12
-vcb,hold_slack_ns,0.002905
+vcb,hold_slack_ns,0.002766
 vcb,max_delays_ns,10.888
 vcb,period_ns,0.888
-vcb,power_mw,65.5401
-vcb,setup_slack_ns,0.017604
+vcb,power_mw,65.5385
+vcb,setup_slack_ns,0.017431
 vcb,synth_cells,46292
 vcb,timed_endpoints,45834
-vcb,wire_length_um,473227
+vcb,wire_length_um,473260

@@ -1,9 +1,9 @@
 include = ["signoff/vcb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# the layout judged: base, the flow's route (default), or eco, the result of make eco (-D variant=eco)
+# the layout judged: eco, the ECO stage on the flow's route (default), or base, the flow's route (-D variant=base)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/vcb/base/1_2_yosys.v"

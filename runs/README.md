@@ -13,6 +13,9 @@ floorplan with the flow of commit bc49781. r07 was built in a clean checkout
 from synthesis to GDS at commit bc49781 and judged at commit d9dc29d, which
 changed no input of the flow. r08 takes r07's placement into a clean checkout
 of commit cdd2186 for the clock tree onward and was judged at commit e972ac6.
+r09 runs the ECO stage of commit ab6f0f2 on r08's routed database and was
+judged at commit ab6f0f2 with the pending row of the mended miss still in
+place.
 r05 was built in a clean
 checkout, each stage from the commit current when it started: placement from
 caca283, clock tree and routing from 2a3bc5b, sign-off from 5f5868c; no input
@@ -28,3 +31,4 @@ of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 | r06 | global route, congestion count and three placement trials: a, density 0.36; b, 0.40 with padding; c, scan-flop padding | -39.6 (a), -39.5 (b), +7.7 (c) (global route) | not timed | -31.7 (a, 25 ps margin), +15.0 (b, c) | 0; M2 8.2% (a), 8.5% (b), 9.3% (c) above 90% | not routed | 8,978 (a), 8,319 (b), 8,272 (c) | [r06](r06_congestion.rst) |
 | r07 | detailed route, GDS, whole sign-off in both modes, with the locked limits beside the clean checkout | +18.8 (func, SS) | 0 | +7.2 (SS), +3.1 (FF) | 0; M2 9.3%, M3 5.4% above 90% | 0 on 68 of 340 windows | 8,253 | [r07](r07_signoff.rst) |
 | r08 | release run: clock tree, route and GDS from r07's placement, whole sign-off in both modes, views | +17.6 (func, SS) | 0 | +7.8 (SS), +2.9 (FF) | 0; M2 9.3%, M3 5.5% above 90% | 0 on 68 of 340 windows | 8,265 | [r08](r08_release.rst) |
+| r09 | ECO stage on r08's routed database (one net split, 2 buffers, rerouted clean), whole sign-off in both modes, own checks, views | +17.4 (func, SS) | 0 | +7.9 (SS), +2.8 (FF, shift) | 0; M2 9.3%, M3 5.5% above 90% (r08's global route) | 0 on 68 of 340 windows | 8,265 | [r09](r09_eco.rst) |
