@@ -88,7 +88,13 @@ is the pending row of the miss that the ECO mended, since removed::
 
 The electrical group alone, run again with the row removed (``--only
 electrical``), passes: worst net slew 290.3 ps at FF and 297.5 ps at SS, on
-a scan-enable pin (``u_ctrl_regs/error_count[3]$_SDFF_PP0_/SE``).
+a scan-enable pin (``u_ctrl_regs/error_count[3]$_SDFF_PP0_/SE``). The whole
+sign-off, run again on the same layout at commit 82384a8 (the row removed,
+``--record``, 22 minutes on 6 threads), signs the block off; its figures
+equal those of the first run::
+
+    PASS  electrical   13 of 13 items passed, 290 s
+    SIGNOFF PASS vcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ============================= ========================== ==========================
 figure                        r08                        r09 (ECO)
