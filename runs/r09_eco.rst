@@ -96,6 +96,11 @@ equal those of the first run::
     PASS  electrical   13 of 13 items passed, 290 s
     SIGNOFF PASS vcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release bars on the same layout (``signoff run signoff/vcb.toml
+--release``, a run of its own, 22 minutes on 6 threads) pass too::
+
+    SIGNOFF PASS vcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ============================= ========================== ==========================
 figure                        r08                        r09 (ECO)
 ============================= ========================== ==========================
@@ -126,7 +131,7 @@ check-views`` on the ECO layout: the abstract and the hand-off SDCs agree
 with the layout and the sign-off's port slacks (824 port checks in each mode
 and corner, largest difference 0.01 ps); the Liberty views fail in the same
 17 port groups as in r08 (``compare_views: FAIL, 17 differences``; up to
-19.5 ps optimistic for setup and 137.1 ps for hold at SS, 21.1 and 85.7 ps at
+19.5 ps optimistic for setup and 137.1 ps for hold at SS, 12.7 and 85.7 ps at
 FF). The whole ``make signoff`` took 41 minutes.
 
 Not checked: DRC outside the 68 sampled windows, and the shift mode's
