@@ -4,9 +4,9 @@ Integration notes
 The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Every
 copy is the same flat macro of 199.26 x 166.05 um with the same views. These
 notes give what the top-level owner needs beyond the interface document
-(Interface of vcb). Release 1.0 is the routed layout of run r08, which the
-views describe. The block is not signed off, and every figure below comes
-from run r08 unless it names another run. The figures that depend on the
+(Interface of vcb). Release 1.1 is the routed layout of run r10, the flow's
+route with the ECO stage, which the views describe. Its sign-off passes, and
+every figure below comes from run r10 unless it names another run. The figures that depend on the
 layout stand in one table under Figures.
 
 Views
@@ -60,27 +60,27 @@ at TT (0.70 V), the corner of the sign-off's power check.
 ============================================================= ==================== ====
 figure                                                        value                run
 ============================================================= ==================== ====
-mean ``core_clk`` insertion delay from the pin                308.2, 185.7         r08
-``core_clk`` insertion delay range, nominal, in the views     210.0 to 382.3,      r08
-                                                              135.2 to 244.6
-``core_clk`` budget reference, early and late, with ``BUFx2`` 333.6 and 386.2,     r08
-                                                              190.0 and 218.4
-mean ``ring_clk`` insertion delay from the pin                159.2, 90.1          r08
+mean ``core_clk`` insertion delay from the pin                308.4, 185.8         r10
+``core_clk`` insertion delay range, nominal, in the views     210.1 to 382.4,      r10
+                                                              135.3 to 244.7
+``core_clk`` budget reference, early and late, with ``BUFx2`` 333.9 and 386.5,     r10
+                                                              190.2 and 218.4
+mean ``ring_clk`` insertion delay from the pin                159.6, 90.4          r10
 time left for a ring link                                     3,334, 3,638         r08
-worst hold slack, LDE inputs                                  66.6, 12.1           r08
-worst hold slack, ``dig_tready``                              59.2, 14.8           r08
-worst hold slack, digest outputs                              57.0, 22.9           r08
-worst hold slack, ``lde_tready``                              166.2, 83.1          r08
-worst hold slack, ``done``                                    119.2, 63.2          r08
-worst hold slack, ring inputs, functional mode                44.6, 18.3           r08
-worst hold slack, ring inputs, shift mode                     31.1, 11.8           r08
-worst hold slack, ``scan_in``                                 7.8, 2.9             r08
-static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r08
+worst hold slack, LDE inputs                                  66.6, 12.1           r10
+worst hold slack, ``dig_tready``                              59.3, 14.9           r10
+worst hold slack, digest outputs                              56.9, 22.7           r10
+worst hold slack, ``lde_tready``                              166.1, 83.0          r10
+worst hold slack, ``done``                                    118.2, 62.5          r10
+worst hold slack, ring inputs, functional mode                44.8, 18.2           r10
+worst hold slack, ring inputs, shift mode                     31.4, 11.5           r10
+worst hold slack, ``scan_in``                                 7.9, 2.8             r10
+static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r10
                                                               1.14% (8.0 mV)
-power on the sustained workload, one copy                     65.5 mW, of which    r08
+power on the sustained workload, one copy                     65.5 mW, of which    r10
                                                               47.4 mW in the SRAMs
-power on the sustained workload, 32 copies                    2.10 W               r08
-scan chain lengths in flip-flops                              679 (chains 0 to 3), r08
+power on the sustained workload, 32 copies                    2.10 W               r10
+scan chain lengths in flip-flops                              679 (chains 0 to 3), r10
                                                               678 (chains 4 to 15)
 ============================================================= ==================== ====
 
@@ -126,8 +126,8 @@ Clocks and resets
 ``core_clk`` (1.125 GHz) and ``ring_clk`` (250 MHz) are asynchronous. The port
 budgets count from the mean clock arrival at the block's registers, so the
 top-level tree must treat each copy's ``core_clk`` pin as a sink with the
-block's mean insertion delay from the pin (308.2 ps at SS and 185.7 ps at FF
-in run r08). The neighbour's registers are then clocked with the block's, and
+block's mean insertion delay from the pin (308.4 ps at SS and 185.8 ps at FF
+in run r10). The neighbour's registers are then clocked with the block's, and
 the budgets hold as the block's sign-off reads them.
 
 Both resets are asynchronous at the pin, active low, and are synchronized
@@ -141,8 +141,8 @@ Timing at the ports
 
 The Liberty views do not reproduce the block's flat timing at its ports. Timed
 with the hand-off SDC against flat timing with the same SDC, the views of run
-r08 read setup up to 19.5 ps and hold up to 137.1 ps optimistic at SS, and up
-to 12.7 ps and 85.6 ps at FF. The causes are three, and were found on the
+r10 read setup up to 19.5 ps and hold up to 137.1 ps optimistic at SS, and up
+to 12.7 ps and 85.7 ps at FF. The causes are three, and were found on the
 views of run r05 (run record Views comparison):
 
 * ``write_timing_model`` leaves out the 5% OCV derates. A derate on cell
@@ -160,7 +160,7 @@ netlist and parasitics.
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block alone. The hold slacks under Figures are what each port group
 keeps at the block level. Of the functional ports the LDE inputs keep least,
-12.1 ps at FF. ``scan_in`` keeps 2.9 ps at FF, which lies within that
+12.1 ps at FF. ``scan_in`` keeps 2.8 ps at FF, which lies within that
 difference.
 
 Control ring
@@ -190,7 +190,7 @@ net: 144 points on VDD and 133 on VSS (``signoff/power_sources.toml``, written
 by ``make power-sources``).
 
 The static drop limit of 3% per rail covers the block and the chip grid
-together, since their drops add. With the block's own drop in run r08, as
+together, since their drops add. With the block's own drop in run r10, as
 given under Figures, the chip grid may drop 2.09% (14.6 mV) on VDD and 1.86%
 (13.0 mV) on VSS up to the block's M7 pins, at the M8 pitch above.
 
@@ -222,18 +222,13 @@ through an SRAM.
 Open items
 ----------
 
-These misses of run r08 stay open.
+These misses of run r10 stay open.
 
 ======================================== ================================================
 item                                     figure
 ======================================== ================================================
-slew of one net in ``g_engine[1]``       322.2 ps at FF on 10 of its 108 pins, limit
-                                         320 ps
 global-route congestion                  9.31% of M2 and 5.45% of M3 gcells above 90%,
                                          limit 2%, after six attempts
-timing ECO                               stops in detailed routing (DRT-1231) on the
-                                         layout of run r05 and was not run on those of
-                                         runs r07 and r08, so no ECO layout exists
 Liberty views against flat timing        up to 137.1 ps apart at the ports, see Timing at
                                          the ports
 DRC                                      run on 68 of the die's 340 windows only

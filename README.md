@@ -6,64 +6,64 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![routed vcb, run r08](runs/r08_release.png)
+![routed vcb, run r10](runs/r10_release.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run r08 (`runs/r08_release.rst`): commit
-cdd2186 for the flow, judged at commit e972ac6, with the RTL of commit
-0ecd66f. The block is not signed off. Setup meets timing by 17.6 ps and hold
-by 2.9 ps in both modes at SS, TT and FF, the clock tree meets its slew and
-port-skew limits, and DRC (on a sample of 68 of 340 windows), LVS, IR drop,
-power, gate-level runs, equivalence, RTL match, crossings, coverage, mutants
-and the goals pass. One 108-pin net in engine 1 reads 322 ps of slew at FF
-against 320 ps on 10 of its pins. The global-route congestion target is
-missed after six attempts, the Liberty views do not reproduce the block's
-flat port timing, and the ECO stage does not route. Every miss stands in
-`signoff/pending`, and the sign-off of r08 reads SIGNOFF FAIL on the net
-slew. The release bars (`signoff run signoff/vcb.toml --release`), run once
-on r08, read SIGNOFF FAIL (28 passed; failed: electrical), as they must
-while a miss is pending.
+Release 1.1 is the layout of run r10 (`runs/r10_release.rst`): one `make
+signoff SIGNOFF_ARGS=--record` in a clean checkout, with the locked limits
+beside it, which built the flow to GDS (commit bc6a8ac), ran the ECO stage on
+the routed layout and judged it (commit c3d4ac4, which changed no input of
+the flow to GDS). The sign-off reads SIGNOFF PASS (28 passed), and the
+release bars (`signoff run signoff/vcb.toml --release`), run once on the
+same layout, read SIGNOFF PASS (29 passed).
+Setup meets timing by 17.4 ps and hold by 2.8 ps in both modes at SS, TT and
+FF; the ECO stage split the one net that release 1.0 (run r08) left over the
+slew limit (322 ps at FF), whose far loads now read 55 ps. The project's
+own checks pass except the global-route congestion target, missed after six
+attempts, and the Liberty views do not reproduce the block's flat port
+timing; both stand in `signoff/pending`.
 
 To rebuild the release from a clean checkout, with the locked limits in
 `../shared/lock` beside it:
 
     make signoff SIGNOFF_ARGS=--record
-    make views
 
-`make signoff` builds the flow to GDS, runs the sign-off, the project's own
-checks, the hand-off views and their comparison; `build/views` then holds
-the GDS, LEF, Liberty at SS and FF, netlist, SPEF and hand-off SDCs that
-`doc/integration.rst` describes.
+`make signoff` builds the flow to GDS (`base`), runs the ECO stage on it
+(`eco`, the judged layout), the sign-off, the project's own checks, the
+hand-off views and their comparison; `build/views` then holds the GDS, LEF,
+Liberty at SS and FF, netlist, SPEF and hand-off SDCs that
+`doc/integration.rst` describes. `make signoff VARIANT=base` judges the
+flow's route without the ECO.
 
 ## RTL freeze
 
 The RTL is frozen as of run r05: `ENGINES` = 3, 46,301 cells at synthesis
 (46,292 by the sign-off's count, 43,398 logic cells), outline 199.26 x 166.05
-um (33,087 um2), which gives 45.6% utilization at placement and 48.1% with
-the tree and repair buffers (run r08). From here on an RTL change needs a
+um (33,087 um2), which gives 45.6% utilization at placement and 48.2% with
+the tree, repair and ECO buffers (run r10). From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are from run r08 (`runs/r08_release.rst`) unless marked. Run r08 was
-placed at commit bc49781 (in run r07), built from the clock tree to GDS at
-commit cdd2186 and judged at commit e972ac6; its RTL is that of commit
-0ecd66f, which is also the RTL of every bench figure here.
+Figures are from run r10 (`runs/r10_release.rst`) unless marked. Run r10
+was built to GDS at commit bc6a8ac and given the ECO stage and the sign-off at
+commit c3d4ac4, in one clean checkout; its RTL is that of
+commit 0ecd66f, which is also the RTL of every bench figure here.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| core_clk setup, both modes, SS/TT/FF | no negative slack | +17.6 ps (func, SS) | met |
-| hold, both modes, SS/TT/FF | no negative slack | +2.9 ps (func, FF), +7.8 ps (func, SS) | met |
-| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 34.4 ps (limit 44.4); slew 32.6 ps | met |
-| electrical | Liberty's slew and capacitance | 322 ps at FF on 10 pins of one net (limit 320); 303 ps in run r07 | missed, pending |
+| core_clk setup, both modes, SS/TT/FF | no negative slack | +17.4 ps (func, SS) | met |
+| hold, both modes, SS/TT/FF | no negative slack | +2.8 ps (shift, FF), +7.9 ps (func, SS) | met |
+| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 34.5 ps (limit 44.4); slew 32.6 ps | met |
+| electrical | Liberty's slew and capacitance | worst net slew 298 ps at SS, 290 ps at FF (limit 320); 322 ps at FF in run r08, before the ECO | met |
 | cells at synthesis | about 50,000 | 46,301 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 45.6% placed | met |
-| SLVT share | at most 28% of cells | 21.6% of 53,814 cells (final layout) | met |
+| SLVT share | at most 28% of cells | 21.6% of 53,816 cells (final layout) | met |
 | global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.31%, M3 5.45%, M4 1.01%, M5 0.60% | missed after six attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
@@ -119,13 +119,15 @@ sign-off's draw, the pending memory's read-register enable stuck at 1, which
 changes no output of the block; the tree_stage unit bench asserts the
 memory's read rule at its wrapper's pins and fails on that mutation.
 
-`make signoff` builds the flow's routed layout (the `base` variant) and
-judges it, then runs the own checks, writes the hand-off views and compares
-them. `make eco` runs the timing ECO (`flow/eco.tcl`) on that layout into the
-`eco` variant, and `make signoff VARIANT=eco` judges it. In run r05 the ECO's
-detailed route stopped with DRT-1231 in every round, and it has not been run
-on a later layout. The net-slew miss of run r08 is the kind of last
-violation that it is meant to mend.
+`make signoff` builds the flow's routed layout (the `base` variant), runs the
+ECO stage (`flow/eco.tcl`) on it into the `eco` variant and judges that, then
+runs the own checks, writes the hand-off views and compares them. The ECO
+stage reads the routed extraction, splits by place the loads of each net
+whose slew comes within 5% of the limit, giving each group away from the
+driver a buffer of its own, repairs setup and hold only where they fail, and
+reroutes what changed; a pin that the router finds without an access point
+has its own net rerouted too. On the layout of r08 and r10 it split one net
+and routed clean in one round (`runs/r09_eco.rst`).
 
 The congestion miss is counted in `runs/r06_congestion.rst`: four crowded M2
 gcells in five lie over scan flops, whose own M2 shapes leave one to six

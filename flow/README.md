@@ -27,7 +27,9 @@ no scan twin. Synthesis keeps the module hierarchy (`SYNTH_HIERARCHICAL`, no min
 their unit's name and the floorplan scripts can tell the SRAM halves apart.
 
 Timing repair sees both corners (`CORNERS = slow fast`), with the SRAMs' typical views in both. Hold is repaired
-with a 10 ps margin because hold inside the block reads a few picoseconds worse at the top level than alone.
+with a 15 ps margin (`HOLD_SLACK_MARGIN`): hold inside the block reads a few picoseconds worse at the top level than
+alone, and routing took up to 20 ps from the global-route estimate in run r05. Repair aims 20% inside Liberty's slew
+and capacitance limits (`SLEW_MARGIN`, `CAP_MARGIN`).
 
 ## Constraints
 
@@ -124,3 +126,15 @@ in `flow/cts_post.tcl` instead, after the SDC has been read again with the tree 
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. The constraint
 check gives each gate output a clock of its own there, since sign-off times those registers itself.
+
+## ECO
+
+`make eco` (`flow/eco.tcl`, run by the flow's `run` target so that the platform's settings load) takes the routed
+`base` database and its extraction into the `eco` variant, which `make signoff` judges by default. It splits by place
+the loads of every net whose routed slew comes within 5% of Liberty's 320 ps (`VCB_ECO_SLEW_MARGIN`), into groups of
+at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre;
+repairs setup and hold only where the routed parasitics show a miss; legalizes the new cells with all others locked;
+reroutes the nets whose pins changed and the local nets of their neighbours; and, for a pin that the router reports
+without an access point (DRT-1231), destroys the wires of that pin's net as well and routes again, up to four rounds.
+The placement estimate that the flow's own repair judges by read the one net that it split in run r09 59% below its
+routed slew (`runs/r09_eco.rst`).

@@ -15,7 +15,10 @@ changed no input of the flow. r08 takes r07's placement into a clean checkout
 of commit cdd2186 for the clock tree onward and was judged at commit e972ac6.
 r09 runs the ECO stage of commit ab6f0f2 on r08's routed database and was
 judged at commit ab6f0f2 with the pending row of the mended miss still in
-place.
+place, then again at 82384a8 without it. r10 is one ``make signoff`` in a
+clean checkout with an empty build folder: the flow to GDS at commit
+bc6a8ac, the ECO stage and the sign-off at commit c3d4ac4, which changed no
+input of the flow to GDS.
 r05 was built in a clean
 checkout, each stage from the commit current when it started: placement from
 caca283, clock tree and routing from 2a3bc5b, sign-off from 5f5868c; no input
@@ -32,3 +35,4 @@ of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 | r07 | detailed route, GDS, whole sign-off in both modes, with the locked limits beside the clean checkout | +18.8 (func, SS) | 0 | +7.2 (SS), +3.1 (FF) | 0; M2 9.3%, M3 5.4% above 90% | 0 on 68 of 340 windows | 8,253 | [r07](r07_signoff.rst) |
 | r08 | release run: clock tree, route and GDS from r07's placement, whole sign-off in both modes, views | +17.6 (func, SS) | 0 | +7.8 (SS), +2.9 (FF) | 0; M2 9.3%, M3 5.5% above 90% | 0 on 68 of 340 windows | 8,265 | [r08](r08_release.rst) |
 | r09 | ECO stage on r08's routed database (one net split, 2 buffers, rerouted clean), whole sign-off in both modes, own checks, views | +17.4 (func, SS) | 0 | +7.9 (SS), +2.8 (FF, shift) | 0; M2 9.3%, M3 5.5% above 90% (r08's global route) | 0 on 68 of 340 windows | 8,265 | [r09](r09_eco.rst) |
+| r10 | release 1.1: synthesis to GDS, ECO stage, whole sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS), own checks and views, all from a clean checkout | +17.4 (func, SS) | 0 | +7.9 (SS), +2.8 (FF, shift) | 0; M2 9.3%, M3 5.5% above 90% | 0 on 68 of 340 windows | 8,265 | [r10](r10_release.rst) |
