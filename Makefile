@@ -6,7 +6,7 @@ SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS) -D variant=$(VARIAN
 UNIT_BENCHES = b2s_engine tree_stage front_end control
 
 .PHONY: all test test-model test-units bench coverage mutants ci signoff own-checks check-vt check-vt-fails views \
-  power-sources
+  power-sources picture
 
 all: test
 
@@ -51,6 +51,18 @@ own-checks: check-floorplan check-floorplan-fails check-vt check-vt-fails check-
 power-sources: | $(FLOW_RESULTS)/2_floorplan.odb
 	VCB_ODB=$(FLOW_RESULTS)/2_floorplan.odb VCB_SOURCES=signoff/power_sources.toml \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# layout picture of the judged layout, or of any placed database (PICTURE_ODB); a run record keeps it under runs/
+PICTURE_ODB ?= $(BUILT_ODB)
+PICTURE_OUT ?= build/picture.png
+PICTURE_DUMP ?= build/picture.tsv
+
+picture:
+	@test -f $(PICTURE_ODB) || { echo "picture: no database $(PICTURE_ODB)"; exit 1; }
+	mkdir -p $(dir $(PICTURE_OUT)) $(dir $(PICTURE_DUMP))
+	VCB_ODB=$(PICTURE_ODB) VCB_DUMP=$(PICTURE_DUMP) openroad -no_init -no_splash -threads 1 -exit \
+	  scripts/placement_dump.tcl
+	python3 scripts/placement_picture.py $(PICTURE_DUMP) $(PICTURE_OUT)
 
 # hand-off views of the judged layout; SPEF comes from the sign-off's own extraction, and the comparison reads the
 # sign-off's own timing, so all three can be pointed at another run
