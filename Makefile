@@ -77,14 +77,14 @@ views-abstract: | $(VIEWS_ODB)
 	mkdir -p $(VIEWS)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/vcb.gds
 	$(PYTHON_EXE) scripts/gds_fill.py $(VIEWS)/vcb.gds
-	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_WHAT=abstract \
-	  $(VIEWS_OPENROAD) scripts/write_views.tcl
+	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) $(VIEWS_OPENROAD) scripts/write_views.tcl
 
+# early and late Liberty views of each corner, characterised from the sign-off timing
 $(VIEWS_TIMING): views-timing-%: | $(VIEWS_ODB)
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(SIGNOFF_SPEF)/$*.spef $(VIEWS)/vcb_$*.spef
-	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_CORNER=$* VCB_WHAT=timing \
-	  VCB_SPEF=$(VIEWS)/vcb_$*.spef $(VIEWS_OPENROAD) scripts/write_views.tcl
+	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_CORNER=$* VCB_SPEF=$(VIEWS)/vcb_$*.spef \
+	  $(VIEWS_OPENROAD) scripts/liberty_view.tcl | tee $(VIEWS_WORK)/liberty_view_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # hand-off SDC of each mode and corner, with the mean clock arrival written in
 $(VIEWS_SDC): views-sdc-%: | $(VIEWS_ODB)
@@ -100,12 +100,16 @@ $(VIEWS_FLAT): views-flat-%: | $(VIEWS_ODB)
 	  VCB_WORK=$(VIEWS_WORK) VCB_PORTS_OUT=$(VIEWS_WORK)/ports_flat_$(subst -,_,$*).tsv \
 	  $(VIEWS_OPENROAD) scripts/port_timing.tcl
 
-$(VIEWS_MODEL): views-model-%:
-	VCB_TIMING=model VCB_CORNER=$* VCB_LIBERTY=$(VIEWS)/vcb_$*.lib VCB_SDC=$(VIEWS)/vcb_func_$*.sdc \
-	  VCB_WORK=$(VIEWS_WORK) VCB_PORTS_OUT=$(VIEWS_WORK)/ports_model_$*.tsv sta -no_init -no_splash -exit scripts/port_timing.tcl
+model_timing = VCB_TIMING=model VCB_CORNER=$(1) VCB_LIBERTY_EARLY=$(2)/vcb_$(1)_early.lib \
+  VCB_LIBERTY_LATE=$(2)/vcb_$(1)_late.lib VCB_SDC=$(VIEWS)/vcb_func_$(1).sdc VCB_WORK=$(VIEWS_WORK) \
+  VCB_PORTS_OUT=$(3)/ports_model_$(1).tsv sta -no_init -no_splash -exit scripts/port_timing.tcl
 
-compare_views = VCB_LEF=$(1) VCB_LIBERTY_DIR=$(VIEWS) VCB_FLAT_DIR=$(2) VCB_MODEL_DIR=$(VIEWS_WORK) \
-  VCB_SIGNOFF_TIMING=$(SIGNOFF_TIMING) tclsh scripts/compare_views.tcl
+$(VIEWS_MODEL): views-model-%:
+	$(call model_timing,$*,$(VIEWS),$(VIEWS_WORK))
+
+# arguments: abstract, folder of the flat timing, folder of the Liberty views and of their timing
+compare_views = VCB_LEF=$(1) VCB_LIBERTY_DIR=$(if $(3),$(3),$(VIEWS)) VCB_FLAT_DIR=$(2) \
+  VCB_MODEL_DIR=$(if $(3),$(3),$(VIEWS_WORK)) VCB_SIGNOFF_TIMING=$(SIGNOFF_TIMING) tclsh scripts/compare_views.tcl
 
 # the views against the interface and the sign-off's flat timing
 check-views: $(VIEWS_FLAT) $(VIEWS_MODEL)

@@ -263,17 +263,17 @@ proc liberty_tables {path} {
   set table ""
   set index {}
   while {[gets $input line] >= 0} {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
       dict set tables $pin capacitance 0
     } elseif {[regexp {^\s*capacitance\s*:\s*(\S+);} $line -> value] && $pin ne ""} {
       dict set tables $pin capacitance $value
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
       continue
-    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\(} $line -> table]} {
       set index {}
-    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+    } elseif {[regexp {^\s*index_1\s*\(\s*"([^"]+)"\s*\)} $line -> values]} {
       set index [split [string map {" " ""} $values] ,]
-    } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $table ne ""} {
+    } elseif {[regexp {^\s*values\s*\(\s*"([^"]+)"\s*\)} $line -> values] && $table ne ""} {
       dict set tables $pin $type $table [list $index [split [string map {" " ""} $values] ,]]
       set table ""
     }
@@ -309,15 +309,18 @@ set groups {
 foreach corner {SS FF} {
   set flat [session_slacks $::env(VCB_FLAT_DIR)/ports_flat_func_$corner.tsv]
   set view [session_slacks $::env(VCB_MODEL_DIR)/ports_model_$corner.tsv]
-  set tables [liberty_tables $::env(VCB_LIBERTY_DIR)/vcb_$corner.lib]
+  foreach analysis {early late} {
+    set tables($analysis) [liberty_tables $::env(VCB_LIBERTY_DIR)/vcb_${corner}_$analysis.lib]
+  }
   foreach clock {core_clk ring_clk} {
     set range {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      if {![dict exists $tables $clock $type]} {
+    foreach {type analysis} {min_clock_tree_path early max_clock_tree_path late} {
+      set tables_now $tables($analysis)
+      if {![dict exists $tables_now $clock $type]} {
         fail liberty "$corner $clock has no $type in the view"
         continue
       }
-      lappend range [table_value [dict get $tables $clock $type cell_rise] 0]
+      lappend range [table_value [dict get $tables_now $clock $type cell_rise] 0]
     }
     puts [format "compare_views: liberty %s %s insertion delay of the rising edge in the view %.1f to %.1f ps" \
       $corner $clock {*}$range]
@@ -364,24 +367,27 @@ foreach corner {SS FF} {
           lappend off $port
         }
 
-        # the view's own figure: the constraint, or the clock-to-output at the SDC's load
+        # the view's own figure: the constraint at the second slew of its table, which is the driver's nominal
+        # slew, or the clock-to-output at the SDC's load, early for hold and late for setup
+        set tables_now $tables([expr {$check eq "hold" ? "early" : "late"}])
         if {!$output} {
           set type [dict get {setup setup_rising hold hold_rising} $check]
-          if {![dict exists $tables $port $type]} {
+          if {![dict exists $tables_now $port $type]} {
             fail liberty "$corner $port has no $type arc in the view"
             continue
           }
           foreach table {rise_constraint fall_constraint} {
-            lappend figures [table_value [dict get $tables $port $type $table] 0]
+            set entry [dict get $tables_now $port $type $table]
+            lappend figures [table_value $entry [lindex $entry 0 1]]
           }
         } else {
-          if {![dict exists $tables $port rising_edge]} {
+          if {![dict exists $tables_now $port rising_edge]} {
             fail liberty "$corner $port has no clock-to-output arc in the view"
             continue
           }
-          set load [expr {$load_ff + [dict get $tables $port capacitance]}]
+          set load [expr {$load_ff + [dict get $tables_now $port capacitance]}]
           foreach table {cell_rise cell_fall} {
-            lappend figures [table_value [dict get $tables $port rising_edge $table] $load]
+            lappend figures [table_value [dict get $tables_now $port rising_edge $table] $load]
           }
         }
       }

@@ -7,7 +7,8 @@ if {$timing eq "flat"} {
   read_db $::env(VCB_ODB)
   read_spef $::env(VCB_SPEF)
 } elseif {$timing eq "model"} {
-  read_liberty $::env(VCB_LIBERTY)
+  read_liberty -min $::env(VCB_LIBERTY_EARLY)
+  read_liberty -max $::env(VCB_LIBERTY_LATE)
 
   # one copy of the block, each port of the interface wired to a port of the same name
   set wrapper $::env(VCB_WORK)/vcb_wrapper_$corner.v
@@ -39,6 +40,10 @@ set ::clock_tree_built 1
 source $::env(VCB_SDC)
 if {$timing eq "flat"} {
   read_spef $::env(VCB_SPEF)
+} else {
+  # the view's arcs already carry the block's derates
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */vcb]
+  set_timing_derate -late 1.0 -cell_delay [get_lib_cells */vcb]
 }
 
 # worst setup and hold of every port bit but the clocks
