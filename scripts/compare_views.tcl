@@ -305,6 +305,10 @@ set groups {
   lde_tready {lde_tready}
   "digest outputs" {dig_tdata* dig_tuser* dig_tvalid dig_tlast}
   done {done}
+  "ring inputs" {ring_in_data* ring_in_valid}
+  "ring outputs" {ring_out_data* ring_out_valid}
+  scan_in {scan_in*}
+  scan_out {scan_out*}
 }
 foreach corner {SS FF} {
   set flat [session_slacks $::env(VCB_FLAT_DIR)/ports_flat_func_$corner.tsv]
