@@ -115,8 +115,9 @@ compare_views = VCB_LEF=$(1) VCB_LIBERTY_DIR=$(if $(3),$(3),$(VIEWS)) VCB_FLAT_D
 check-views: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	$(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK)) | tee $(VIEWS_WORK)/compare.log; test $${PIPESTATUS[0]} -eq 0
 
-# A copy of the abstract with lde_tvalid on the north edge, and flat timing of a copy of the functional SS constraints
-# whose LDE input budget is 600 ps, must each fail for that reason.
+# A copy of the abstract with lde_tvalid on the north edge, flat timing of a copy of the functional SS constraints
+# whose LDE input budget is 600 ps, and a copy of the late SS view whose dig_tvalid arc is 20 ps late must each fail
+# for that reason.
 check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	mkdir -p $(VIEWS_WORK)/spoiled
 	tclsh scripts/spoil_lef.tcl $(VIEWS)/vcb.lef $(VIEWS_WORK)/spoiled/vcb.lef
@@ -131,6 +132,16 @@ check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	! $(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK)/spoiled) > $(VIEWS_WORK)/spoiled/sdc.log
 	grep -q '^compare_views: FAIL sdc: func SS lde_tvalid setup' $(VIEWS_WORK)/spoiled/sdc.log
 	! grep -q '^compare_views: FAIL lef' $(VIEWS_WORK)/spoiled/sdc.log
+	mkdir -p $(VIEWS_WORK)/spoiled-liberty
+	cp $(VIEWS)/vcb_SS_early.lib $(VIEWS)/vcb_FF_early.lib $(VIEWS)/vcb_FF_late.lib $(VIEWS_WORK)/ports_model_FF.tsv \
+	  $(VIEWS_WORK)/spoiled-liberty/
+	tclsh scripts/spoil_liberty.tcl $(VIEWS)/vcb_SS_late.lib $(VIEWS_WORK)/spoiled-liberty/vcb_SS_late.lib dig_tvalid 20
+	$(call model_timing,SS,$(VIEWS_WORK)/spoiled-liberty,$(VIEWS_WORK)/spoiled-liberty)
+	! $(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK),$(VIEWS_WORK)/spoiled-liberty) \
+	  > $(VIEWS_WORK)/spoiled-liberty/compare.log
+	grep -q '^compare_views: FAIL liberty: SS digest outputs setup: 1 of 283 .* such as dig_tvalid$$' \
+	  $(VIEWS_WORK)/spoiled-liberty/compare.log
+	! grep -q '^compare_views: FAIL \(lef\|sdc\)' $(VIEWS_WORK)/spoiled-liberty/compare.log
 
 # the whole sign-off from a clean checkout: flow to GDS, the ECO stage on the routed layout, the command, the project's
 # own checks, then the views (VARIANT=base judges the flow's route without the ECO)
