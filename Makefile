@@ -83,8 +83,14 @@ views-abstract: | $(VIEWS_ODB)
 $(VIEWS_TIMING): views-timing-%: | $(VIEWS_ODB)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(SIGNOFF_SPEF)/$*.spef $(VIEWS)/vcb_$*.spef
-	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_CORNER=$* VCB_SPEF=$(VIEWS)/vcb_$*.spef \
+	VCB_ODB=$(VIEWS_ODB) VCB_WORK=$(VIEWS_WORK) VCB_CORNER=$* VCB_SPEF=$(VIEWS)/vcb_$*.spef \
 	  $(VIEWS_OPENROAD) scripts/liberty_view.tcl | tee $(VIEWS_WORK)/liberty_view_$*.log; test $${PIPESTATUS[0]} -eq 0
+	tclsh scripts/write_liberty.tcl $(VIEWS_WORK)/liberty_$*.tcl $(VIEWS)
+	VCB_CORNER=$* VCB_WORK=$(VIEWS_WORK) VCB_FIGURES=$(VIEWS_WORK)/liberty_$*.tcl VCB_LIBERTY=$(VIEWS)/vcb_$*_late.lib \
+	  VCB_SDC=$(VIEWS_WORK)/func_characterise_$*.sdc sta -no_init -no_splash -exit scripts/view_clock_pins.tcl \
+	  > $(VIEWS_WORK)/clock_pins_$*.log
+	tclsh scripts/write_liberty.tcl $(VIEWS_WORK)/liberty_$*.tcl $(VIEWS) $(VIEWS_WORK)/clock_pins_$*.log \
+	  | tee -a $(VIEWS_WORK)/liberty_view_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # hand-off SDC of each mode and corner, with the mean clock arrival written in
 $(VIEWS_SDC): views-sdc-%: | $(VIEWS_ODB)

@@ -1,5 +1,6 @@
 source scripts/read_corner.tcl
 source scripts/interface_ports.tcl
+source $::env(VCB_FIGURES)
 read_liberty $::env(VCB_LIBERTY)
 
 # one copy of the view, each port of the interface wired to a port of the same name
@@ -20,17 +21,17 @@ link_design vcb_clock_pins
 
 set ::clock_tree_built 1
 source $::env(VCB_SDC)
-set_driving_cell {*}$::env(VCB_DRIVER) [get_ports {core_clk ring_clk}]
+set_driving_cell {*}$driver [get_ports [dict keys $clock_ports]]
 worst_slack -max
 worst_slack -min
 
 # arrival of the rising clock edge at the view's clock pins, as a top-level timer gives it
-foreach clock {core_clk ring_clk} {
-  set vertex [lindex [[get_pins u_vcb/$clock] vertices] 0]
+foreach {pin clock} $clock_ports {
+  set vertex [lindex [[get_pins u_vcb/$pin] vertices] 0]
   foreach side {min max} {
     set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
     if {$path eq "NULL"} {
-      error "view_clock_pins: no $side arrival at u_vcb/$clock"
+      error "view_clock_pins: no $side arrival at u_vcb/$pin"
     }
     puts [format "view_clock_pins: %s %s %.4f" $clock $side [sta::time_sta_ui [$path arrival]]]
   }
