@@ -13,8 +13,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the judged layout into
-``build/views``. Each Liberty view and each SDC is written in an OpenROAD
-session of its own, so ``make -j4 views`` runs them side by side. The
+``build/views``. The Liberty views of each corner and each SDC are written in
+an OpenROAD session of their own, so ``make -j4 views`` runs them side by
+side. The
 variables ``FINAL_RESULTS``, ``SIGNOFF_SPEF`` and ``VIEWS`` point the target
 at another routed database, its sign-off extraction and another folder.
 ``make check-views`` holds the views to the interface and to the layout's
@@ -27,9 +28,9 @@ view                                       content
                                            filler and decap cells
 ``vcb.lef``                                abstract with every signal pin on M4 or M5, the M7
                                            supply straps as pins, and obstructions on M1 to M7
-``vcb_SS.lib``, ``vcb_FF.lib``             timing views at SS and FF, each written with that
-                                           corner alone loaded, from the functional constraints
-                                           without their driving cells
+``vcb_SS_early.lib``, ``vcb_SS_late.lib``  early and late timing views of the functional mode
+                                           at SS, characterised from the sign-off timing
+``vcb_FF_early.lib``, ``vcb_FF_late.lib``  the same at FF
 ``vcb.v``                                  final netlist with the scan chains stitched, without
                                            tap, filler and decap cells
 ``vcb_SS.spef``, ``vcb_FF.spef``           the sign-off's own extraction
@@ -57,12 +58,12 @@ Figures
 Timing figures are in ps, with SS first and FF second. Power and IR drop are
 at TT (0.70 V), the corner of the sign-off's power check.
 
-============================================================= ==================== ====
+============================================================= ==================== =======================
 figure                                                        value                run
-============================================================= ==================== ====
+============================================================= ==================== =======================
 mean ``core_clk`` insertion delay from the pin                308.4, 185.8         r10
-``core_clk`` insertion delay range, nominal, in the views     210.1 to 382.4,      r10
-                                                              135.3 to 244.7
+``core_clk`` insertion delay range in the views               211.8 to 419.7,      views of run r10,
+                                                              130.0 to 260.9       characterised
 ``core_clk`` budget reference, early and late, with ``BUFx2`` 333.9 and 386.5,     r10
                                                               190.2 and 218.4
 mean ``ring_clk`` insertion delay from the pin                159.6, 90.4          r10
@@ -82,12 +83,16 @@ power on the sustained workload, one copy                     65.5 mW, of which 
 power on the sustained workload, 32 copies                    2.10 W               r10
 scan chain lengths in flip-flops                              679 (chains 0 to 3), r10
                                                               678 (chains 4 to 15)
-============================================================= ==================== ====
+============================================================= ==================== =======================
 
 The mean insertion delays from the pin are measured by
-``scripts/write_views.tcl`` in the session that writes each Liberty view, where
-the pin has no driver. The range in the views carries no OCV derate, and its
-earliest arrival is that of an SRAM clock pin. The budget reference is the
+``scripts/liberty_view.tcl`` in the session that characterises each corner's
+views, before the driver is put on the pin. The range in the views runs from
+the earliest early arrival to the latest late arrival at a register clock pin,
+derated, with the driver's slew on the pin, and counted from the pin. Its
+earliest arrival is that of an SRAM clock pin. The range is given in the views
+as ``min_clock_tree_path`` and ``max_clock_tree_path``, which OpenSTA does not
+time. The budget reference is the
 register nearest the mean, measured by ``scripts/clock_arrival.tcl`` with the
 block's constraints, whose ``BUFx2`` on the clock pin adds about 50 ps at SS.
 The time left for a ring link runs from the latest arrival at ``ring_out_*``
@@ -139,23 +144,58 @@ that clock running, which is 3.6 ns for ``core_rst_n`` and 16 ns for
 Timing at the ports
 -------------------
 
-The Liberty views do not reproduce the block's flat timing at its ports. Timed
-with the hand-off SDC against flat timing with the same SDC, the views of run
-r10 read setup up to 19.5 ps and hold up to 137.1 ps optimistic at SS, and up
-to 12.7 ps and 85.7 ps at FF. The causes are three, and were found on the
-views of run r05 (run record Views comparison):
+The Liberty views are characterised from the block's sign-off timing by
+``scripts/liberty_view.tcl`` and written by ``scripts/write_liberty.tcl``.
+One OpenROAD session for each corner reads the routed database, the sign-off
+extraction of that corner and the functional constraints with their derates
+(5% on cells and nets, 10% on the SRAMs) and propagated clocks, and times
+every port bit with OpenSTA at the conditions below. Each input of a clocked
+port carries setup and hold constraints against the rising edge of its clock,
+for a rising and a falling input, as tables over the input slew. Each output carries its clock-to-output delay and output
+slew as tables over the load, from its earliest path in the early view and
+from its latest path in the late view. An input's capacitance is that of its
+routed net, pins and wire.
 
-* ``write_timing_model`` leaves out the 5% OCV derates. A derate on cell
-  delays at the top restores them on the clock-to-output arcs, but not in
-  the setup and hold values.
-* Each output has one clock-to-output arc, taken from its longest path, which
-  serves early and late analysis alike.
-* The arcs are taken with no driver on the pins, so the slew that a driver
-  gives the clock pin does not enter them.
+=============================== ===================== =====================
+condition                       SS                    FF
+=============================== ===================== =====================
+driver of the clock pins        ``BUFx2_ASAP7_75t_R`` ``BUFx2_ASAP7_75t_R``
+``core_clk`` slew at the pin    92.2 ps               41.4 ps
+input slews                     6, 12, 25, 50 ps      3, 6, 12, 25 ps
+``BUFx2`` slew at the data pins 10.8 to 48.0 ps       5.1 to 21.7 ps
+output loads                    1, 2, 4, 8 fF         1, 2, 4, 8 fF
+=============================== ===================== =====================
 
-The views therefore serve placement, tree building and repair at the top, and
-the ports of every copy are signed off by flat timing with the block's
-netlist and parasitics.
+The largest input slew covers ``dig_tready``, whose net carries 5.6 fF. The
+constraint tables have no axis for the clock slew, so they hold for a clock
+pin whose slew is near the one in the table. Every figure counts from the arrival of
+the clock at the view's clock pin as a timer computes it from the driver and
+the pin's capacitance.
+
+The top times the views as follows:
+
+* Each corner's early view is read for minimum and its late view for maximum
+  analysis (in OpenSTA, ``read_liberty -min vcb_SS_early.lib`` and
+  ``read_liberty -max vcb_SS_late.lib``). OpenSTA keeps only one of several
+  timing groups with the same pins, type and condition, so the early and late
+  arcs cannot share one library.
+* The views' arcs carry the block's own derates, so the top's derates must not
+  reach them. After its own ``set_timing_derate`` the top sets
+  ``set_timing_derate -early 1.0 -cell_delay [get_lib_cells */vcb]`` and the
+  same with ``-late 1.0``. Net derates stay, since they reach only the top's
+  own wires.
+* ``test_mode`` and ``scan_en`` are held low. The views describe the
+  functional mode, and the shift mode of every copy is timed flat with the
+  netlist, the SPEF and the shift SDC.
+* The top applies its own clock uncertainty, since the views carry none.
+
+The reset pins, ``test_mode`` and ``scan_en`` carry capacitance only. The
+block's own constraints bound the reset wire from each pin to its
+synchronizer.
+
+Timed in this way with the hand-off SDC, the views of run r10, characterised,
+give the flat port slacks within 1.4 ps in every port group at SS and FF (run
+record Views of run r10, characterised).
 
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block alone. The hold slacks under Figures are what each port group
@@ -229,7 +269,5 @@ item                                     figure
 ======================================== ================================================
 global-route congestion                  9.31% of M2 and 5.45% of M3 gcells above 90%,
                                          limit 2%, after six attempts
-Liberty views against flat timing        up to 137.1 ps apart at the ports, see Timing at
-                                         the ports
 DRC                                      run on 68 of the die's 340 windows only
 ======================================== ================================================
