@@ -134,10 +134,11 @@ proc clock_pin_arrival {clock side} {
   return $found
 }
 
+# every clocked input reaches a register in the functional mode, so a port without a slack is an error
 proc port_slack {name property} {
   set slack [get_property [get_ports $name] $property]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    return ""
+    error "liberty_view: $name has no $property, only '$slack'"
   }
   return $slack
 }
@@ -169,14 +170,8 @@ foreach slew $slews load $loads {
     }
     set period [get_property [get_clocks $clock] period]
     foreach rf {rise fall} {
-      set setup [port_slack $name slack_max_$rf]
-      set hold [port_slack $name slack_min_$rf]
-      if {$setup ne ""} {
-        set setup [expr {$period + [dict get $pin_arrival $clock min] - $setup}]
-      }
-      if {$hold ne ""} {
-        set hold [expr {-$hold - [dict get $pin_arrival $clock max]}]
-      }
+      set setup [expr {$period + [dict get $pin_arrival $clock min] - [port_slack $name slack_max_$rf]}]
+      set hold [expr {-[port_slack $name slack_min_$rf] - [dict get $pin_arrival $clock max]}]
       dict lappend sample_inputs [list $name setup $rf] $setup
       dict lappend sample_inputs [list $name hold $rf] $hold
     }
@@ -188,8 +183,7 @@ foreach slew $slews load $loads {
       foreach side {min max} {
         set arrival [data_arrival $name $rf $side $clock]
         if {$arrival eq ""} {
-          dict lappend sample_outputs [list $name $side $rf] {}
-          continue
+          error "liberty_view: no $side $rf arrival from $clock at $name"
         }
         set delay [expr {$arrival - [dict get $pin_arrival $clock $side]}]
         dict lappend sample_outputs [list $name $side $rf] [list $delay [ps [$vertex slew $rf $side]]]

@@ -92,35 +92,26 @@ proc write_view {path library analysis} {
         set tables {}
         foreach {rf table} {rise rise_constraint fall fall_constraint} {
           set sample [dict get $sample_inputs [list $name $check $rf]]
-          if {"" ni $sample} {
-            set sample [lmap value $sample {expr {$check eq "setup" ? $value + [dict get $shift $clock min] :
-              $value - [dict get $shift $clock max]}}]
-            lappend tables "${indent}    $table (constraint_by_slew) \{" "${indent}      index_1 ([values $slews]);" \
-              "${indent}      values ([values $sample]);" "${indent}    \}"
-          }
+          set sample [lmap value $sample {expr {$check eq "setup" ? $value + [dict get $shift $clock min] :
+            $value - [dict get $shift $clock max]}}]
+          lappend tables "${indent}    $table (constraint_by_slew) \{" "${indent}      index_1 ([values $slews]);" \
+            "${indent}      values ([values $sample]);" "${indent}    \}"
         }
-        if {[llength $tables]} {
-          lappend lines "${indent}  timing () \{" "${indent}    related_pin : \"$clock\";" \
-            "${indent}    timing_type : $type;" {*}$tables "${indent}  \}"
-        }
+        lappend lines "${indent}  timing () \{" "${indent}    related_pin : \"$clock\";" \
+          "${indent}    timing_type : $type;" {*}$tables "${indent}  \}"
       }
     } elseif {$direction eq "out"} {
       set tables {}
       foreach {rf delay transition} {rise cell_rise rise_transition fall cell_fall fall_transition} {
         set sample [dict get $sample_outputs [list $name $side $rf]]
-        if {{} in $sample} {
-          continue
-        }
         set delays [lmap point $sample {expr {[lindex $point 0] - [dict get $shift $clock $side]}}]
         lappend tables "${indent}    $delay (delay_by_load) \{" "${indent}      index_1 ([values $loads]);" \
           "${indent}      values ([values $delays]);" "${indent}    \}" \
           "${indent}    $transition (delay_by_load) \{" "${indent}      index_1 ([values $loads]);" \
           "${indent}      values ([values [lmap point $sample {lindex $point 1}]]);" "${indent}    \}"
       }
-      if {[llength $tables]} {
-        lappend lines "${indent}  timing () \{" "${indent}    related_pin : \"$clock\";" \
-          "${indent}    timing_type : rising_edge;" {*}$tables "${indent}  \}"
-      }
+      lappend lines "${indent}  timing () \{" "${indent}    related_pin : \"$clock\";" \
+        "${indent}    timing_type : rising_edge;" {*}$tables "${indent}  \}"
     }
     lappend lines "${indent}\}"
   }
