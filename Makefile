@@ -89,14 +89,20 @@ views-abstract: | $(VIEWS_ODB)
 	mkdir -p $(VIEWS)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/vcb.gds
 	$(PYTHON_EXE) scripts/gds_fill.py $(VIEWS)/vcb.gds
-	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_WHAT=abstract \
-	  $(VIEWS_OPENROAD) scripts/write_views.tcl
+	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) $(VIEWS_OPENROAD) scripts/write_views.tcl
 
+# early and late Liberty views of each corner, characterised from the sign-off timing
 $(VIEWS_TIMING): views-timing-%: | $(VIEWS_ODB)
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(SIGNOFF_SPEF)/$*.spef $(VIEWS)/vcb_$*.spef
-	VCB_ODB=$(VIEWS_ODB) VCB_VIEWS=$(VIEWS) VCB_WORK=$(VIEWS_WORK) VCB_CORNER=$* VCB_WHAT=timing \
-	  VCB_SPEF=$(VIEWS)/vcb_$*.spef $(VIEWS_OPENROAD) scripts/write_views.tcl
+	VCB_ODB=$(VIEWS_ODB) VCB_WORK=$(VIEWS_WORK) VCB_CORNER=$* VCB_SPEF=$(VIEWS)/vcb_$*.spef \
+	  $(VIEWS_OPENROAD) scripts/liberty_view.tcl | tee $(VIEWS_WORK)/liberty_view_$*.log; test $${PIPESTATUS[0]} -eq 0
+	tclsh scripts/write_liberty.tcl $(VIEWS_WORK)/liberty_$*.tcl $(VIEWS)
+	VCB_CORNER=$* VCB_WORK=$(VIEWS_WORK) VCB_FIGURES=$(VIEWS_WORK)/liberty_$*.tcl VCB_LIBERTY=$(VIEWS)/vcb_$*_late.lib \
+	  VCB_SDC=$(VIEWS_WORK)/func_characterise_$*.sdc sta -no_init -no_splash -exit scripts/view_clock_pins.tcl \
+	  > $(VIEWS_WORK)/clock_pins_$*.log
+	tclsh scripts/write_liberty.tcl $(VIEWS_WORK)/liberty_$*.tcl $(VIEWS) $(VIEWS_WORK)/clock_pins_$*.log \
+	  | tee -a $(VIEWS_WORK)/liberty_view_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # hand-off SDC of each mode and corner, with the mean clock arrival written in
 $(VIEWS_SDC): views-sdc-%: | $(VIEWS_ODB)
@@ -112,19 +118,24 @@ $(VIEWS_FLAT): views-flat-%: | $(VIEWS_ODB)
 	  VCB_WORK=$(VIEWS_WORK) VCB_PORTS_OUT=$(VIEWS_WORK)/ports_flat_$(subst -,_,$*).tsv \
 	  $(VIEWS_OPENROAD) scripts/port_timing.tcl
 
-$(VIEWS_MODEL): views-model-%:
-	VCB_TIMING=model VCB_CORNER=$* VCB_LIBERTY=$(VIEWS)/vcb_$*.lib VCB_SDC=$(VIEWS)/vcb_func_$*.sdc \
-	  VCB_WORK=$(VIEWS_WORK) VCB_PORTS_OUT=$(VIEWS_WORK)/ports_model_$*.tsv sta -no_init -no_splash -exit scripts/port_timing.tcl
+model_timing = VCB_TIMING=model VCB_CORNER=$(1) VCB_LIBERTY_EARLY=$(2)/vcb_$(1)_early.lib \
+  VCB_LIBERTY_LATE=$(2)/vcb_$(1)_late.lib VCB_SDC=$(VIEWS)/vcb_func_$(1).sdc VCB_WORK=$(VIEWS_WORK) \
+  VCB_PORTS_OUT=$(3)/ports_model_$(1).tsv sta -no_init -no_splash -exit scripts/port_timing.tcl
 
-compare_views = VCB_LEF=$(1) VCB_LIBERTY_DIR=$(VIEWS) VCB_FLAT_DIR=$(2) VCB_MODEL_DIR=$(VIEWS_WORK) \
-  VCB_SIGNOFF_TIMING=$(SIGNOFF_TIMING) tclsh scripts/compare_views.tcl
+$(VIEWS_MODEL): views-model-%:
+	$(call model_timing,$*,$(VIEWS),$(VIEWS_WORK))
+
+# arguments: abstract, folder of the flat timing, folder of the Liberty views and of their timing
+compare_views = VCB_LEF=$(1) VCB_LIBERTY_DIR=$(if $(3),$(3),$(VIEWS)) VCB_FLAT_DIR=$(2) \
+  VCB_MODEL_DIR=$(if $(3),$(3),$(VIEWS_WORK)) VCB_SIGNOFF_TIMING=$(SIGNOFF_TIMING) tclsh scripts/compare_views.tcl
 
 # the views against the interface and the sign-off's flat timing
 check-views: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	$(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK)) | tee $(VIEWS_WORK)/compare.log; test $${PIPESTATUS[0]} -eq 0
 
-# A copy of the abstract with lde_tvalid on the north edge, and flat timing of a copy of the functional SS constraints
-# whose LDE input budget is 600 ps, must each fail for that reason.
+# A copy of the abstract with lde_tvalid on the north edge, flat timing of a copy of the functional SS constraints
+# whose LDE input budget is 600 ps, and a copy of the late SS view whose dig_tvalid arc is 20 ps late must each fail
+# for that reason.
 check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	mkdir -p $(VIEWS_WORK)/spoiled
 	tclsh scripts/spoil_lef.tcl $(VIEWS)/vcb.lef $(VIEWS_WORK)/spoiled/vcb.lef
@@ -139,6 +150,16 @@ check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	! $(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK)/spoiled) > $(VIEWS_WORK)/spoiled/sdc.log
 	grep -q '^compare_views: FAIL sdc: func SS lde_tvalid setup' $(VIEWS_WORK)/spoiled/sdc.log
 	! grep -q '^compare_views: FAIL lef' $(VIEWS_WORK)/spoiled/sdc.log
+	mkdir -p $(VIEWS_WORK)/spoiled-liberty
+	cp $(VIEWS)/vcb_SS_early.lib $(VIEWS)/vcb_FF_early.lib $(VIEWS)/vcb_FF_late.lib $(VIEWS_WORK)/ports_model_FF.tsv \
+	  $(VIEWS_WORK)/spoiled-liberty/
+	tclsh scripts/spoil_liberty.tcl $(VIEWS)/vcb_SS_late.lib $(VIEWS_WORK)/spoiled-liberty/vcb_SS_late.lib dig_tvalid 20
+	$(call model_timing,SS,$(VIEWS_WORK)/spoiled-liberty,$(VIEWS_WORK)/spoiled-liberty)
+	! $(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK),$(VIEWS_WORK)/spoiled-liberty) \
+	  > $(VIEWS_WORK)/spoiled-liberty/compare.log
+	grep -q '^compare_views: FAIL liberty: SS digest outputs setup: 1 of 283 .* such as dig_tvalid$$' \
+	  $(VIEWS_WORK)/spoiled-liberty/compare.log
+	! grep -q '^compare_views: FAIL \(lef\|sdc\)' $(VIEWS_WORK)/spoiled-liberty/compare.log
 
 # the whole sign-off from a clean checkout: flow to GDS, the ECO stage on the routed layout, the command, the project's
 # own checks, then the views (VARIANT=base judges the flow's route without the ECO)
