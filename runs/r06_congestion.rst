@@ -108,3 +108,13 @@ spreading or with a higher M3 adjustment (r04a: 4.5%), which cost M2. The
 flow keeps density 0.56 without padding, which keeps setup, and the miss
 stays in ``signoff/pending`` with the figures of r07. Not tried: a cell
 region for each engine, and RTL that registers fewer bits.
+
+Correction
+----------
+
+The reading above was wrong about the library. Its standard-cell LEF offers
+scan flops with less M2 than ``SDFHx1``: ``SDFHx4`` has only its SE pin
+(0.35 um) and two obstructions on M2, and ``DFFHQNx1`` to ``x3`` have three
+obstructions and no M2 pin, so a flop without a scan input and a scan mux of
+its own (``AO22x1``, whose pins are all on M1) would do. Both were tested in
+run r11 (``r11_scan_trials.rst``).
