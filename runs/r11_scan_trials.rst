@@ -103,3 +103,84 @@ M4 and M5 have room. With no option the plain route read M2 8.43% and M3
 overflow there and 364 on M6 (2,445 in all), so it cannot serve; it also
 leaves M2 with no tracks in 15,000 more gcells than the default router, so
 its figures are not read the same way.
+
+Two trials against M3
+---------------------
+
+Both start from trial a's commit and change one thing each.
+
+* c (commit on branch ``trial-channels``, flow/config.mk
+  ``VCB_PIN_CHANNEL = 16.2``): the two pin channels of each tile half widen
+  from 10.8 to 16.2 um, for the write-data trunks along them. Its detailed
+  placement first stopped on one digest output register (DPL-0036), which the
+  global placer had left over the tree SRAM, 29 um from a free row beyond
+  the legaliser's reach; ``DETAIL_PLACEMENT_ARGS = -max_displacement {1000
+  200}`` placed it, for that one run of ``3_5_place_dp``.
+* d (branch ``trial-engine-columns``, ``flow/engine_regions.tcl`` before
+  global placement): each engine held to a column of its own, 35 x 78 um,
+  west to east, so that the job bus runs across the columns on the
+  horizontal layers. It never reached global route (below).
+
+====================== ======== ========
+figure                 a        c
+====================== ======== ========
+M2 above 90%           7.06%    6.44%
+M3 above 90%           4.83%    4.64%
+M4 above 90%           0.72%    0.71%
+M5 above 90%           0.68%    1.17%
+overflow               0        0
+M2 over scan flops     10.7%    10.2%
+M2 elsewhere           4.3%     3.6%
+M3 over scan flops     5.4%     5.5%
+M3 elsewhere           4.4%     4.0%
+setup at GRT (ps)      -0.1     -11.0
+hold at GRT (ps)       +15.0    +14.5
+hold buffers, tree     8,330    2,048
+hold buffers, GRT      497      656
+cells (check_vt)       57,468   56,613
+standard-cell area     9,626    9,570
+SLVT share             20.4%    20.7%
+====================== ======== ========
+
+The wider channels did what they were for: the crowded M3 gcells west of
+x = 40 um (the western SRAM column and its channel) fell from 594 to 419,
+and ``wr_data`` from up to 6.8 to 5.9 wires a crowded gcell. Across the block M3 fell only
+from 4.83% to 4.64%, since the engines and the job bus, now 10.8 um further
+east, crowd as before, and M5 rose to 1.17%. Setup at global route fell
+by 11 ps.
+
+Trial d placed nothing differently at first: with the engines' cells added to
+inclusive regions directly (``dbRegion addInst``), and again as exclusive
+fences, the global placer ignored the regions. Both placements equalled
+trial a's, and the fenced one, taken to global route, gave every figure of
+trial a to the last digit. With
+the members in a group of each region (``dbGroup_create`` on the region),
+the placer read them and stopped at once, as an exclusive fence and as an
+inclusive region alike::
+
+    [INFO GPL-0014] Region name: engine_0.
+    [INFO GPL-0015] Region area:                  2730.000 um^2
+    [INFO GPL-0017] Fixed instances area:         1284.848 um^2
+    [INFO GPL-0018] Movable instances area:       1615.104 um^2
+    [ERROR GPL-0301] Utilization 111.760 % exceeds 100%.
+
+The database holds only 197 tap cells in that column, so what the placer
+counts as 1,285 um2 of fixed area there was not found, and the engine
+columns stay untested. Larger columns would have to reach over the tile
+halves or squeeze the tree stage and the digest port, and were not tried.
+
+Reading
+-------
+
+The scan flop was the largest single cause on M2, and swapping it took M2
+from 9.31% to 7.06% (a) or 6.88% (b). What remains on M2 is spread: 4.3%
+of the gcells away from flops are crowded in trial a, against 3.0% in r10,
+because the same outline now holds 7% more cells. M3 follows the buses that
+the floorplan makes vertical (the write data along the pin channels, the job
+bus down the stack of engines, the tree SRAM's read data and the tree's
+digests towards the digest port), and the router fills M3 while M5, the
+other vertical layer, stays near 1%. Widening the channels eased their own
+gcells but not the block's share, and the engine columns could not be
+placed. The global-route target stays missed: the best trial at global route
+is c (M2 6.44%, M3 4.64%), which lost 11 ps of setup; release 1.2 takes
+trial a (M2 7.06%, M3 4.83%), which kept its setup.
