@@ -109,15 +109,14 @@ Two trials against M3
 
 Both start from trial a's commit and change one thing each.
 
-* c (commit on branch ``trial-channels``, flow/config.mk
-  ``VCB_PIN_CHANNEL = 16.2``): the two pin channels of each tile half widen
+* c (commit f2ae8a6, ``VCB_PIN_CHANNEL = 16.2`` in ``flow/config.mk``): the two pin channels of each tile half widen
   from 10.8 to 16.2 um, for the write-data trunks along them. Its detailed
   placement first stopped on one digest output register (DPL-0036), which the
   global placer had left over the tree SRAM, 29 um from a free row beyond
   the legaliser's reach; ``DETAIL_PLACEMENT_ARGS = -max_displacement {1000
   200}`` placed it, for that one run of ``3_5_place_dp``.
-* d (branch ``trial-engine-columns``, ``flow/engine_regions.tcl`` before
-  global placement): each engine held to a column of its own, 35 x 78 um,
+* d (commits b2fe34d to 036d45a, ``flow/engine_regions.tcl`` before global
+  placement): each engine held to a column of its own, 35 x 78 um,
   west to east, so that the job bus runs across the columns on the
   horizontal layers. It never reached global route (below).
 
@@ -150,13 +149,13 @@ east, crowd as before, and M5 rose to 1.17%. Setup at global route fell
 by 11 ps.
 
 Trial d placed nothing differently at first: with the engines' cells added to
-inclusive regions directly (``dbRegion addInst``), and again as exclusive
-fences, the global placer ignored the regions. Both placements equalled
+inclusive regions directly (``dbRegion addInst``, b2fe34d), and again as
+exclusive fences (1990df6), the global placer ignored the regions. Both placements equalled
 trial a's, and the fenced one, taken to global route, gave every figure of
 trial a to the last digit. With
 the members in a group of each region (``dbGroup_create`` on the region),
-the placer read them and stopped at once, as an exclusive fence and as an
-inclusive region alike::
+the placer read them and stopped at once, as an exclusive fence (37ca057) and
+as an inclusive region (036d45a) alike::
 
     [INFO GPL-0014] Region name: engine_0.
     [INFO GPL-0015] Region area:                  2730.000 um^2
