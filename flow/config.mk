@@ -52,6 +52,7 @@ export PDN_TCL = $(VCB_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.56
+export PRE_GLOBAL_PLACE_TCL = $(VCB_FLOW)/engine_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(VCB_FLOW)/global_place_post.tcl
 export POST_RESIZE_TCL = $(VCB_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(VCB_FLOW)/detail_place_post.tcl
