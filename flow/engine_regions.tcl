@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # engine columns
-# Each engine is held to a column of its own between the tile halves and the tree SRAM, west to east by index, so
-# that the job bus runs across the columns on the horizontal layers instead of up and down a stack of engines.
+# Each engine is fenced into a column of its own between the tile halves and the tree SRAM, west to east by index,
+# so that the job bus runs across the columns on the horizontal layers instead of up and down a stack of engines.
+# The global placer ignores inclusive regions, so the fences are exclusive.
 set west 64.0
 set east 169.0
 set south 44.0
@@ -12,7 +13,7 @@ set engines 3
 set width [expr {($east - $west) / $engines}]
 for {set engine 0} {$engine < $engines} {incr engine} {
   set region [odb::dbRegion_create $block engine_$engine]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
   set x1 [expr {round(($west + $engine * $width) * $dbu)}]
   set x2 [expr {round(($west + ($engine + 1) * $width) * $dbu)}]
   odb::dbBox_create $region $x1 [expr {round($south * $dbu)}] $x2 [expr {round($north * $dbu)}]
