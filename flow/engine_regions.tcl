@@ -4,7 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 # engine columns
 # Each engine is fenced into a column of its own between the tile halves and the tree SRAM, west to east by index,
 # so that the job bus runs across the columns on the horizontal layers instead of up and down a stack of engines.
-# The global placer ignores inclusive regions, so the fences are exclusive.
+# The global placer reads a region's members only through a group, and exclusive fences only.
 set west 64.0
 set east 169.0
 set south 44.0
@@ -17,10 +17,11 @@ for {set engine 0} {$engine < $engines} {incr engine} {
   set x1 [expr {round(($west + $engine * $width) * $dbu)}]
   set x2 [expr {round(($west + ($engine + 1) * $width) * $dbu)}]
   odb::dbBox_create $region $x1 [expr {round($south * $dbu)}] $x2 [expr {round($north * $dbu)}]
+  set group [odb::dbGroup_create $region engine_$engine]
   set members 0
   foreach inst [$block getInsts] {
     if {[string match "g_engine\\\[$engine\\\].u_engine/*" [string map {\\ {}} [$inst getName]]]} {
-      $region addInst $inst
+      $group addInst $inst
       incr members
     }
   }
