@@ -208,6 +208,37 @@ dict for {name slew} $slew_nets {
   }
 }
 
+# Early port registers. The sign-off holds the clock of every port register within 5% of the period of their mean
+# arrival. A scan-chain end behind a clock gate can come early (g_engine[2].u_engine/message[129], the first flop of
+# chain 4, 58 ps before the mean at SS in run r12), so each port register more than VCB_ECO_SKEW_SHARE percent of the
+# period before the mean gets clock buffers of its own at its clock pin, one for each 15 ps that it is short. The
+# hold repair below then mends the scan input that the later edge costs.
+source $::env(VCB_FLOW)/clock_fix.tcl
+set skew_share [expr {[info exists ::env(VCB_ECO_SKEW_SHARE)] ? $::env(VCB_ECO_SKEW_SHARE) : 4}]
+set skew_buffers 0
+dict for {clock entries} [vcb_port_arrivals] {
+  set period [get_property [get_clocks $clock] period]
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  set bound [expr {$mean - $skew_share / 100.0 * $period}]
+  puts [format "eco: %d port registers on %s, mean clock arrival %.1f ps, early bound %.1f ps" \
+    [llength $entries] $clock $mean $bound]
+  foreach entry $entries {
+    lassign $entry inst arrival
+    if {$arrival >= $bound} {
+      continue
+    }
+    set count [expr {int(ceil(($bound - $arrival) / 15.0))}]
+    lassign [eco_iterm_xy [$inst findITerm CLK]] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set pin [get_pins "[$inst getName]/CLK"]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
+      incr skew_buffers
+    }
+    puts [format "eco: %s at %.1f ps on %s, %d clock buffers of its own" [$inst getName] $arrival $clock $count]
+  }
+}
+
 # setup and hold only where the routed parasitics show a miss: the base layout meets both, and each repair here is
 # more cells for the router to fit among the fixed wires
 if {[sta::worst_slack -max] < 0} {
