@@ -257,7 +257,7 @@ Scan and clock gating
 ---------------------
 
 Flip-flops are mapped to ``DFFHQNx*`` (``DFFHQx4`` is not used) and swapped
-to ``SDFHx4``, the scan flop with the least M2, by the project's database script after floorplan, then stitched
+to ``SDFH*`` by the project's database script after floorplan, then stitched
 by location into 16 chains after global placement. No flip-flop has an
 asynchronous reset except the reset synchronizers. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test enable on ``scan_en``.

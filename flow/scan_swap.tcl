@@ -2,17 +2,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Every DFFHQNx1 to x3 becomes SDFHx4, whose M2 holds only a short SE pin and two obstructions, where SDFHx1 to x3
-# block five or six of the row's M2 tracks over a third of their width. The reset synchronizers (DFFASRHQNx1) are
-# left out: no scan flop has an asynchronous reset. swapMaster refuses masters with other pins, so each flop is
-# rebuilt under its own name.
+# DFFHQNx1 to x3 become SDFHx1 to x3. The reset synchronizers (DFFASRHQNx1) are left out: no scan flop has an
+# asynchronous reset. swapMaster refuses masters with other pins, so each flop is rebuilt under its own name.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx[0-9]_ASAP7_75t_(\w+)$} $master_name -> flavor]} {
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
     continue
   }
-  set scan_master [$db findMaster SDFHx4_ASAP7_75t_$flavor]
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
   if {$scan_master eq "NULL"} {
     error "no scan twin for $master_name"
   }

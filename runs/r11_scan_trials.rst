@@ -67,9 +67,24 @@ below the hold margin in trial b, against 3,430 in r10, and inserted 1,020
 buffers, since the mux stands between one flop's QN and the next one's D on
 every shift path. Trial a found 6,807 (most of them SI pins) and inserted
 8,330. The mux costs setup instead: it stands on every functional D input,
-and b reached global route 12.6 ps short, against a's 0.1 ps. Release 1.2
-keeps trial a, which is lower on M2 to M5 together (3.17% against 3.34%),
-lower on M3 and level on setup.
+and b reached global route 12.6 ps short, against a's 0.1 ps. Trial a is
+lower on M2 to M5 together (3.17% against 3.34%), lower on M3 and level on
+setup, and was taken through the sign-off (run r12, ``r12_sdfhx4.rst``).
+
+Both cells cost area that the frozen outline was not sized for. The
+floorplan check (``scripts/check_floorplan.tcl``, in CI) holds the placed
+cells, taps and macros to the specification's 46% of the core within 2
+points, and reads 48.5% for trial a (15,676 um2 at detailed placement,
+against 14,732 in r10) and 47.6% for trial b (15,370 um2). Trial a
+therefore misses the floorplan target and CI fails on it::
+
+    check_floorplan: utilization 48.5%
+    check_floorplan: utilization 48.5%, planned 46% within 2 points
+    check_floorplan: 1 failures
+
+The flow keeps ``SDFHx1``. Trial b stays within the target but starts its
+route 12.6 ps short of setup, and its whole run (about three hours to a
+verdict) was not made.
 
 Placement of a and b (``make picture`` on ``3_place.odb``):
 ``r11_place_a.png`` and ``r11_place_b.png``.
@@ -181,5 +196,6 @@ digests towards the digest port), and the router fills M3 while M5, the
 other vertical layer, stays near 1%. Widening the channels eased their own
 gcells but not the block's share, and the engine columns could not be
 placed. The global-route target stays missed: the best trial at global route
-is c (M2 6.44%, M3 4.64%), which lost 11 ps of setup; release 1.2 takes
-trial a (M2 7.06%, M3 4.83%), which kept its setup.
+is c (M2 6.44%, M3 4.64%), which lost 11 ps of setup and, built on trial a,
+shares its utilization miss. The flow and the release keep r10's
+``SDFHx1`` (M2 9.31%, M3 5.45%).

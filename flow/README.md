@@ -95,11 +95,10 @@ across its M4 supply rails. The M6 to M7 vias use a 0.078 um cut pitch, because 
 
 ## Scan
 
-`flow/scan_swap.tcl` runs after the floorplan and rebuilds every `DFFHQNx1` to `x3` as `SDFHx4` under its own
-name, with SE on `scan_en`. SDFHx4 has only its SE pin and two obstructions on M2, where SDFHx1 to x3 carry four
-obstructions (and SDFHx1 its D and SI pins too) and block five or six of the row's M2 tracks over a third of their
-width or more. It costs 0.32 um of width a flop, and the tree step's hold repair found 6,807 endpoints below the margin (most
-of them SI pins) against 3,430 with SDFHx1, and inserted 8,330 buffers against 4,594 (runs r11 and r10). The reset synchronizers (`DFFASRHQNx1`) keep their cells and stay off the chains.
+`flow/scan_swap.tcl` runs after the floorplan and rebuilds every `DFFHQNx1` to `x3` as `SDFHx1` to `x3` under its
+own name, with SE on `scan_en`. SDFHx4, whose M2 blocks two tracks of the row where SDFHx1 blocks five, halved the
+M2 crowding over flops but raised the placed utilization to 48.5%, outside the floorplan target, and is not used
+(run r11). The reset synchronizers (`DFFASRHQNx1`) keep their cells and stay off the chains.
 `flow/scan_stitch.tcl` runs after global placement and stitches 16 chains by location. The chains take strips of
 equal count from west to east, each climbing one half of its strip and coming down the other, so both ends lie at
 the south edge near the scan pins. Within each half the flops of one clock net are stitched in a row, because a link
