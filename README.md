@@ -6,7 +6,7 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![routed vcb, run r10](runs/r10_release.png)
+![vcb as routed in run r10: SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r10_layout.png)
 
 ## Release 1.1
 
@@ -20,9 +20,17 @@ same layout, read SIGNOFF PASS (29 passed).
 Setup meets timing by 17.4 ps and hold by 2.8 ps in both modes at SS, TT and
 FF; the ECO stage split the one net that release 1.0 (run r08) left over the
 slew limit (322 ps at FF), whose far loads now read 55 ps. The project's
-own checks pass except the global-route congestion target, missed after six
-attempts, and the Liberty views do not reproduce the block's flat port
-timing; both stand in `signoff/pending`.
+own checks pass except the global-route congestion target, missed after
+eleven attempts (runs r02 to r11), which stands in `signoff/pending`.
+
+The Liberty views of release 1.1 were written again after its run, from the
+same layout and extraction, by characterising the block's own flat timing
+(`runs/views_characterised.rst`): an early and a late view at each of SS and
+FF, with the block's derates and the clock pin's driver. `make check-views`
+holds them within 1.4 ps of the flat timing at every port group, against a
+tolerance of 5 ps; the views of run r10's own `make signoff` were up to
+137.1 ps optimistic. The layout, the stream, the abstract and the SDC did not
+change.
 
 To rebuild the release from a clean checkout, with the locked limits in
 `../shared/lock` beside it:
@@ -64,7 +72,7 @@ commit 0ecd66f, which is also the RTL of every bench figure here.
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 45.6% placed | met |
 | SLVT share | at most 28% of cells | 21.6% of 53,816 cells (final layout) | met |
-| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.31%, M3 5.45%, M4 1.01%, M5 0.60% | missed after six attempts, pending |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.31%, M3 5.45%, M4 1.01%, M5 0.60%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after eleven attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
 | static IR drop | at most 3% per rail | 1.14% (8.0 mV), fed at the assumed M8 crossings | met |
@@ -72,8 +80,8 @@ commit 0ecd66f, which is also the RTL of every bench figure here.
 | DRC, LVS | sign-off decks | 0 violations on 68 of 340 windows; LVS by tracing metal to pins | met as far as run |
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
-| gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass | met |
-| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty off in 17 port groups, up to 137 ps optimistic (hold, SS) | Liberty missed, pending |
+| gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass; RTL match proves 34,008 of 34,024 points and rests 16 on random cycles (Status) | met |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty within 1.4 ps at every port group, SS and FF, early and late (views of run r10, characterised) | met |
 
 ## Layout of the repository
 
@@ -129,10 +137,22 @@ reroutes what changed; a pin that the router finds without an access point
 has its own net rerouted too. On the layout of r08 and r10 it split one net
 and routed clean in one round (`runs/r09_eco.rst`).
 
-The congestion miss is counted in `runs/r06_congestion.rst`: four crowded M2
+The global-route target is missed. Its cause is counted in
+`runs/r06_congestion.rst` and `runs/r11_scan_trials.rst`: four crowded M2
 gcells in five lie over scan flops, whose own M2 shapes leave one to six
-tracks for wires, so neither spreading nor padding brought M2 near 2%.
+tracks for wires. The scan flop with the least M2 (`SDFHx4`) halved that and
+took M2 to 7.06%, but placed at 48.5% utilization, outside the floorplan
+target, and a flop with a scan mux of its own stayed within it but lost
+12.6 ps of setup at global route; neither is in the flow. M3 follows the
+buses that the floorplan makes vertical while M5 stays near 1%.
 
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
 none), the SRAMs' insides (black boxes taken as their LEF pins), and the
 shift mode's crossings (that mode only shifts and was not searched).
+
+Not fully checked: the sign-off's comparison of the synthesized netlist with
+the RTL proves 34,008 of its 34,024 compare points and rests the other 16
+(tile-buffer data bits 31 and 63 of each bank, which the write data holds at
+0) on 64 random runs of 20,000 cycles, so the table's "pass" for it is not a
+full proof. The Liberty views cover the functional mode only; the shift mode
+is handed over in its SDC alone.
