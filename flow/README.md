@@ -135,8 +135,11 @@ check gives each gate output a clock of its own there, since sign-off times thos
 `base` database and its extraction into the `eco` variant, which `make signoff` judges by default. It splits by place
 the loads of every net whose routed slew comes within 5% of Liberty's 320 ps (`VCB_ECO_SLEW_MARGIN`), into groups of
 at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre;
-repairs setup and hold only where the routed parasitics show a miss; legalizes the new cells with all others locked;
+gives each port register whose clock arrives more than 4% of the period before the mean (`VCB_ECO_SKEW_SHARE`) one
+`BUFx2` at its clock pin for each 15 ps it is short, since the sign-off holds port registers within 5%; repairs setup and hold only where the routed parasitics show a miss; legalizes the new cells with all others locked;
 reroutes the nets whose pins changed and the local nets of their neighbours; and, for a pin that the router reports
 without an access point (DRT-1231), destroys the wires of that pin's net as well and routes again, up to four rounds.
 The placement estimate that the flow's own repair judges by read the one net that it split in run r09 59% below its
-routed slew (`runs/r09_eco.rst`).
+routed slew (`runs/r09_eco.rst`). On release 1.1's route the port registers' earliest clock stands 12.8 ps before
+the mean, against a bound of 35.5 ps, so that step adds nothing there (`scripts/port_clock_spread.tcl` on run r10's
+routed database, run through the flow's `run` target).
