@@ -142,4 +142,7 @@ without an access point (DRT-1231), destroys the wires of that pin's net as well
 The placement estimate that the flow's own repair judges by read the one net that it split in run r09 59% below its
 routed slew (`runs/r09_eco.rst`). On release 1.1's route the port registers' earliest clock stands 12.8 ps before
 the mean, against a bound of 35.5 ps, so that step adds nothing there (`scripts/port_clock_spread.tcl` on run r10's
-routed database, run through the flow's `run` target).
+routed database, run through the flow's `run` target). On run r12's route (SDFHx4) the step delayed six early port
+registers and mended port skew (58.2 ps to 30.8), but the later edge at the first flop of scan chain 4 took the hold
+of its scan input from `scan_in[4]` 14 ps below zero, which the stage's hold repair did not see; the step does not yet
+check the inputs of the registers that it delays (`runs/r12_sdfhx4.rst`).

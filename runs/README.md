@@ -21,7 +21,9 @@ bc6a8ac, the ECO stage and the sign-off at commit c3d4ac4, which changed no
 input of the flow to GDS. r11's trials each ran from synthesis to global
 route in a clean checkout of their own commit (a 3083a97, b 38cd77b, c
 f2ae8a6, d b2fe34d to 036d45a, all reachable from main), with the flow of
-release 1.1 otherwise.
+release 1.1 otherwise. r12 continues trial a's checkout: synthesis to GDS at
+3083a97, the ECO stage and the sign-off at 8fbbaf0, which changed no input of
+the flow to GDS.
 r05 was built in a clean
 checkout, each stage from the commit current when it started: placement from
 caca283, clock tree and routing from 2a3bc5b, sign-off from 5f5868c; no input
@@ -40,3 +42,4 @@ of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 | r09 | ECO stage on r08's routed database (one net split, 2 buffers, rerouted clean), whole sign-off in both modes, own checks, views | +17.4 (func, SS) | 0 | +7.9 (SS), +2.8 (FF, shift) | 0; M2 9.3%, M3 5.5% above 90% (r08's global route) | 0 on 68 of 340 windows | 8,265 | [r09](r09_eco.rst) |
 | r10 | release 1.1: synthesis to GDS, ECO stage, whole sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS), own checks and views, all from a clean checkout | +17.4 (func, SS) | 0 | +7.9 (SS), +2.8 (FF, shift) | 0; M2 9.3%, M3 5.5% above 90% | 0 on 68 of 340 windows | 8,265 | [r10](r10_release.rst) |
 | r11 | global route, scan-cell trials (a SDFHx4, b DFFHQN with an AO22 scan mux) and M3 trials on a (c pin channels 16.2 um, d a column for each engine: not placed) | -0.1 (a), -12.6 (b), -11.0 (c) (global route) | not timed | +15.0 (a), +14.9 (b), +14.5 (c) (global route) | 0; M2 7.06% (a), 6.88% (b), 6.44% (c), M3 4.83% (a), 5.35% (b), 4.64% (c) above 90% | not routed | 9,626 (a), 8,879 (b), 9,570 (c) | [r11](r11_scan_trials.rst) |
+| r12 | trial r11a (SDFHx4) from its global route to GDS, ECO stage and whole sign-off (SIGNOFF FAIL: hold at scan_in[4] after the ECO stage delayed an early port register's clock; the first sign-off failed port skew, 58.2 ps) | +7.1 (func, SS) | 0 | -13.8 (shift, SS) | 0; M2 7.1%, M3 4.8% above 90% | 0 on 68 of 340 windows | 9,509 | [r12](r12_sdfhx4.rst) |
