@@ -33,7 +33,7 @@ tolerance of 5 ps; the views of run r10's own `make signoff` were up to
 change.
 
 To rebuild the release from a clean checkout, with the locked limits in
-`../shared/lock` beside it:
+place for `signoff lock`:
 
     make signoff SIGNOFF_ARGS=--record
 
@@ -143,7 +143,9 @@ gcells in five lie over scan flops, whose own M2 shapes leave one to six
 tracks for wires. The scan flop with the least M2 (`SDFHx4`) halved that and
 took M2 to 7.06%, but placed at 48.5% utilization, outside the floorplan
 target, and a flop with a scan mux of its own stayed within it but lost
-12.6 ps of setup at global route; neither is in the flow. M3 follows the
+12.6 ps of setup at global route; neither is in the flow. Run r12 took the
+`SDFHx4` layout through the ECO stage and the sign-off, which failed hold by
+13.8 ps at one scan input (`runs/r12_sdfhx4.rst`). M3 follows the
 buses that the floorplan makes vertical while M5 stays near 1%.
 
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
