@@ -3,9 +3,9 @@
 usage: density_picture.py COUNT.csv OUT.png
 """
 import csv
-import struct
 import sys
-import zlib
+
+import png_file
 
 SCALE = 4
 GAP = 8
@@ -21,17 +21,7 @@ def heat(value):
 
 
 def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(sum(row, ())) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
+    png_file.write(path, width, height, 2, b"".join(b"\x00" + bytes(sum(row, ())) for row in pixels))
 
 
 def main():

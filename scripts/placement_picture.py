@@ -6,9 +6,10 @@ import csv
 import re
 import struct
 import sys
-import zlib
 
 import numpy
+
+import png_file
 
 DIE_PIXELS = 640
 MARGIN = 18
@@ -136,17 +137,7 @@ def write_png(path, image):
         sys.exit(f"placement_picture: {len(colours)} colours, more than a palette holds")
     palette = b"".join(struct.pack(">I", int(value))[1:] for value in colours)
     raw = b"".join(b"\x00" + indices[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
-        out.write(chunk(b"PLTE", palette))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
+    png_file.write(path, width, height, 3, raw, palette)
 
 
 def fill(image, left, top, right, bottom, rgb):
