@@ -212,7 +212,8 @@ dict for {name slew} $slew_nets {
 # arrival. A scan-chain end behind a clock gate can come early (g_engine[2].u_engine/message[129], the first flop of
 # chain 4, 58 ps before the mean at SS in run r12), so each port register more than VCB_ECO_SKEW_SHARE percent of the
 # period before the mean gets clock buffers of its own at its clock pin, one for each 15 ps that it is short. The
-# hold repair below then mends the scan input that the later edge costs.
+# later edge costs the hold of the register's inputs, which the hold repair below did not see in run r12 (scan_in[4],
+# 13.8 ps short at sign-off): those inputs are not checked here yet.
 source $::env(VCB_FLOW)/clock_fix.tcl
 set skew_share [expr {[info exists ::env(VCB_ECO_SKEW_SHARE)] ? $::env(VCB_ECO_SKEW_SHARE) : 4}]
 set skew_buffers 0
