@@ -86,6 +86,9 @@ DRC                    0 on 68 of 340    0 on 68 of 340
 global route M2 / M3   9.31% / 5.45%     7.06% / 4.83%
 ====================== ================= =================
 
+The routed layout after the ECO stage (``make picture``) is
+``r12_layout.png``.
+
 Not run on r12: the release bars, the own checks after the SLVT check (scan
 shift, reset, congestion on this database, floorplan), and the views; the
 run was stopped after the sign-off. The ECO stage's new step adds nothing on
