@@ -131,6 +131,10 @@ proc eco_find_iterm {block pin} {
   return [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
 }
 
+proc eco_ps {value} {
+  return [expr {[string is double -strict $value] ? [format %.1f $value] : $value}]
+}
+
 proc eco_iterm_xy {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -212,8 +216,13 @@ dict for {name slew} $slew_nets {
 # arrival. A scan-chain end behind a clock gate can come early (g_engine[2].u_engine/message[129], the first flop of
 # chain 4, 58 ps before the mean at SS in run r12), so each port register more than VCB_ECO_SKEW_SHARE percent of the
 # period before the mean gets clock buffers of its own at its clock pin, one for each 15 ps that it is short. The
-# later edge costs the hold of the register's inputs, which the hold repair below did not see in run r12 (scan_in[4],
-# 13.8 ps short at sign-off): those inputs are not checked here yet.
+# later edge costs the hold of the register's inputs. In run r12 the hold repair below did not see that (scan_in[4],
+# 13.8 ps short at sign-off): the new clock nets have no parasitics until they are routed, and a mode that holds
+# scan_en (the functional one here) hides the scan path behind a separate scan mux. So each data input of a delayed
+# register (every input pin but the clock and the scan enable) gets as many BUFx2 of its own as its clock pin: the
+# same cell on both sides moves the data and the edge alike at every corner, so the hold and setup of the paths into
+# the register stay as the route had them in every mode. Paths out of the register lose the shift in setup, which the
+# setup repair below sees.
 source $::env(VCB_FLOW)/clock_fix.tcl
 set skew_share [expr {[info exists ::env(VCB_ECO_SKEW_SHARE)] ? $::env(VCB_ECO_SKEW_SHARE) : 4}]
 set skew_buffers 0
@@ -229,14 +238,35 @@ dict for {clock entries} [vcb_port_arrivals] {
       continue
     }
     set count [expr {int(ceil(($bound - $arrival) / 15.0))}]
-    lassign [eco_iterm_xy [$inst findITerm CLK]] x y
-    for {set step 0} {$step < $count} {incr step} {
-      set pin [get_pins "[$inst getName]/CLK"]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
-      incr skew_buffers
+    set data_pins {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $name ni {CLK SE} && [$iterm getNet] ne "NULL"} {
+        lappend data_pins $name
+      }
     }
-    puts [format "eco: %s at %.1f ps on %s, %d clock buffers of its own" [$inst getName] $arrival $clock $count]
+    set before {}
+    foreach name $data_pins {
+      dict set before $name [get_property [get_pins "[$inst getName]/$name"] slack_min]
+    }
+    lassign [eco_iterm_xy [$inst findITerm CLK]] x y
+    foreach name [linsert $data_pins 0 CLK] {
+      set pin [get_pins "[$inst getName]/$name"]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
+        incr skew_buffers
+      }
+    }
+    # after the insertion the new nets carry no parasitics until they are routed: the figure after is an estimate
+    foreach name $data_pins {
+      puts [format "eco:   %s/%s: %d buffers of its own, hold slack %s ps before the step, %s after (unrouted)" \
+        [$inst getName] $name $count [eco_ps [dict get $before $name]] \
+        [eco_ps [get_property [get_pins "[$inst getName]/$name"] slack_min]]]
+    }
+    puts [format "eco: %s at %.1f ps on %s, %d clock buffers of its own, as many on each of %d data inputs" \
+      [$inst getName] $arrival $clock $count [llength $data_pins]]
   }
 }
 
