@@ -212,6 +212,49 @@ dict for {name slew} $slew_nets {
   }
 }
 
+# Register clock pins with a slow edge. The sign-off holds every register's clock pin to 60 ps of slew at TT. The tree
+# step gives a lone register far from its driver a buffer of its own, but two far registers on one inner tree net pass
+# that rule: in run r13's base route u_tree_stage/u_pending/read_done and g_engine[1].u_engine/g_lane[1].lane_ab hung
+# on clknet_2_3_0_core_clk_regs, 119 and 105 um from its driver, and read 116 ps at TT (128.5 and 114.1 ps at the
+# slow corner here; no other register above 50 ps). Each register whose clock pin reads more than VCB_ECO_CLOCK_SLEW
+# ps at the slow corner with the routed parasitics gets a BUFx12 of its own, so that the long wire ends on a buffer
+# input as the tree's other branches do. A buffer beside the register delayed its edge by the buffer's own delay at a
+# slow input edge: 44 ps at SS for lane_ab in run r13's third ECO, whose launch had 28.3 ps of setup, so setup went to
+# -6 ps; moving it onto the nearest leaf net (18 um away) gave the same late edge (-8 ps in the ECO session). So the
+# BUFx12 stands halfway along the wire, between the net's driver and the register: each half has a quarter of the
+# wire's delay, and the edge moves by about the buffer's delay less half the wire's.
+source $::env(VCB_FLOW)/clock_fix.tcl
+set clock_slew_bound [expr {[info exists ::env(VCB_ECO_CLOCK_SLEW)] ? $::env(VCB_ECO_CLOCK_SLEW) : 60}]
+set sink_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {![llength $pin]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_bound} {
+    continue
+  }
+  set launch [get_property [get_pins "[$inst getName]/QN"] slack_max]
+  set clock_iterm [$inst findITerm CLK]
+  lassign [eco_iterm_xy $clock_iterm] x y
+  set driver [vcb_driver_iterm [$clock_iterm getNet]]
+  if {$driver ne "NULL"} {
+    lassign [eco_iterm_xy $driver] dx dy
+    set x [expr {($x + $dx) / 2}]
+    set y [expr {($y + $dy) / 2}]
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name eco_clock_sink_$sink_buffers -net_name eco_clock_sink_net_$sink_buffers
+  incr sink_buffers
+  puts [format "eco: %s: clock pin at %.1f ps of slew, a BUFx12 of its own halfway from its driver (setup slack from it %s ps before)" \
+    [$inst getName] $slew [eco_ps $launch]]
+}
+puts "eco: $sink_buffers registers with a slow clock edge buffered"
+
 # Early port registers. The sign-off holds the clock of every port register within 5% of the period of their mean
 # arrival. A scan-chain end behind a clock gate can come early (g_engine[2].u_engine/message[129], the first flop of
 # chain 4, 58 ps before the mean at SS in run r12), so each port register more than VCB_ECO_SKEW_SHARE percent of the
@@ -223,7 +266,6 @@ dict for {name slew} $slew_nets {
 # same cell on both sides moves the data and the edge alike at every corner, so the hold and setup of the paths into
 # the register stay as the route had them in every mode. Paths out of the register lose the shift in setup, which the
 # setup repair below sees.
-source $::env(VCB_FLOW)/clock_fix.tcl
 set skew_share [expr {[info exists ::env(VCB_ECO_SKEW_SHARE)] ? $::env(VCB_ECO_SKEW_SHARE) : 4}]
 set skew_buffers 0
 dict for {clock entries} [vcb_port_arrivals] {
@@ -275,9 +317,45 @@ dict for {clock entries} [vcb_port_arrivals] {
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
+# Hold. OpenROAD's repair judges a new buffer's delay by wire-load models once nets have changed (EST-0027), and it
+# buffers the driver's net, which other paths share. In run r13's first ECO it mended a 0.04 ps hold miss (out_valid
+# from dig_tready, which the sign-off read at +7.0 ps before the ECO) with a BUFx2 on the dig_tready port net, 42 ps
+# of delay that took the clock gate's enable behind the same net from positive to -21.1 ps of setup at sign-off; a
+# setup margin of 50 ps on the repair placed the same buffer. So each endpoint that misses hold here gets BUFx2 cells
+# at its own pin, through which only its own paths pass: one for each VCB_ECO_HOLD_STEP ps (8) that it lies below
+# VCB_ECO_HOLD_TARGET ps (5), and only while the pin keeps 30 ps of setup for each buffer; an endpoint that cannot
+# take them is left to the sign-off and named.
+set hold_target [expr {[info exists ::env(VCB_ECO_HOLD_TARGET)] ? $::env(VCB_ECO_HOLD_TARGET) : 5}]
+set hold_step [expr {[info exists ::env(VCB_ECO_HOLD_STEP)] ? $::env(VCB_ECO_HOLD_STEP) : 8}]
+set hold_buffers 0
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -setup_margin 0 -hold_margin 0 -verbose
+  set hold_pins {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[lsearch -exact $hold_pins $pin] < 0} {
+      lappend hold_pins $pin
+    }
+  }
+  foreach pin $hold_pins {
+    set name [get_full_name $pin]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set count [expr {max(1, int(ceil(($hold_target - $hold) / double($hold_step))))}]
+    if {[string first / $name] < 0 || $setup < 30.0 * $count} {
+      puts [format "eco: %s misses hold by %.1f ps, setup slack %s ps: left to the sign-off" $name [expr {-$hold}] \
+        [eco_ps $setup]]
+      continue
+    }
+    lassign [eco_iterm_xy [sta::sta_to_db_pin $pin]] x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+      incr hold_buffers
+    }
+    puts [format "eco: %s: hold slack %.1f ps, setup slack %.1f ps, %d BUFx2 at the pin" $name $hold $setup $count]
+  }
 }
+puts "eco: $hold_buffers hold buffers"
 
 # only new and resized cells move
 set locked {}

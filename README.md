@@ -145,7 +145,11 @@ took M2 to 7.06%, but placed at 48.5% utilization, outside the floorplan
 target, and a flop with a scan mux of its own stayed within it but lost
 12.6 ps of setup at global route; neither is in the flow. Run r12 took the
 `SDFHx4` layout through the ECO stage and the sign-off, which failed hold by
-13.8 ps at one scan input (`runs/r12_sdfhx4.rst`). M3 follows the
+13.8 ps at one scan input (`runs/r12_sdfhx4.rst`). Run r13 took the scan-mux layout
+through rounds of the ECO stage and the sign-off: the third round failed
+setup by 6.2 ps (27 checks passed) and the fourth had not been judged when
+this was written (`runs/r13_release.rst`); the flow on main stays that of
+release 1.1. M3 follows the
 buses that the floorplan makes vertical while M5 stays near 1%.
 
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has

@@ -136,7 +136,13 @@ check gives each gate output a clock of its own there, since sign-off times thos
 the loads of every net whose routed slew comes within 5% of Liberty's 320 ps (`VCB_ECO_SLEW_MARGIN`), into groups of
 at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre;
 gives each port register whose clock arrives more than 4% of the period before the mean (`VCB_ECO_SKEW_SHARE`) one
-`BUFx2` at its clock pin for each 15 ps it is short, since the sign-off holds port registers within 5%; repairs setup and hold only where the routed parasitics show a miss; legalizes the new cells with all others locked;
+`BUFx2` at its clock pin for each 15 ps it is short, since the sign-off holds port registers within 5%, and as many
+`BUFx2` on each of that register's data inputs, so that the paths into it keep their hold and setup in every mode;
+gives each register whose clock pin reads more than 60 ps of slew at the slow corner (`VCB_ECO_CLOCK_SLEW`) a
+`BUFx12` halfway between its net's driver and the register; repairs setup only where the routed parasitics show a
+miss; gives each endpoint that misses hold one `BUFx2` at its own pin for each 8 ps below 5 ps
+(`VCB_ECO_HOLD_STEP`, `VCB_ECO_HOLD_TARGET`) where the pin keeps 30 ps of setup for each, in place of OpenROAD's hold
+repair, which buffered a shared net (run r13); legalizes the new cells with all others locked;
 reroutes the nets whose pins changed and the local nets of their neighbours; and, for a pin that the router reports
 without an access point (DRT-1231), destroys the wires of that pin's net as well and routes again, up to four rounds.
 The placement estimate that the flow's own repair judges by read the one net that it split in run r09 59% below its
@@ -144,5 +150,6 @@ routed slew (`runs/r09_eco.rst`). On release 1.1's route the port registers' ear
 the mean, against a bound of 35.5 ps, so that step adds nothing there (`scripts/port_clock_spread.tcl` on run r10's
 routed database, run through the flow's `run` target). On run r12's route (SDFHx4) the step delayed six early port
 registers and mended port skew (58.2 ps to 30.8), but the later edge at the first flop of scan chain 4 took the hold
-of its scan input from `scan_in[4]` 14 ps below zero, which the stage's hold repair did not see; the step does not yet
-check the inputs of the registers that it delays (`runs/r12_sdfhx4.rst`).
+of its scan input from `scan_in[4]` 14 ps below zero, which the stage's hold repair did not see: the new clock nets
+carry no parasitics until they are routed, and a mode that holds `scan_en` hides the scan path behind a scan mux. The
+data-side buffers were added for that (`runs/r12_sdfhx4.rst`, `runs/r13_release.rst`).
