@@ -131,28 +131,64 @@ the net's driver and the register (commit 5a26bf7): in the ECO session, with
 the new nets not yet extracted, the register's edge reads 404.3 ps against
 397.4 ps before, at 14.0 ps of slew.
 
-Fourth ECO
-----------
+Fourth ECO: the halfway buffer is no better
+-------------------------------------------
 
-The fourth ECO (commit 5a26bf7) was still routing when this record was
-written; no sign-off of it is recorded here, and release 1.2 is not made by
-this record. The flow kept on main stays that of release 1.1 (``SDFHx1``,
-run r10, SIGNOFF PASS); the ECO stage's new steps add nothing on release
-1.1's route (no register clock pin above 50 ps of slew at the slow corner,
-hold +6.4 ps at the stage's start, no early port register).
+The fourth ECO (commit 5a26bf7) put the two ``BUFx12`` halfway between
+``clknet_2_3_0_core_clk_regs``'s driver and each register, gave ``out_valid``
+its ``BUFx2`` again and routed clean in one round (1,188, 456, 425, 4, 2, 2,
+0), 56 minutes beside the CI run. The flow's final report of the ECO layout
+read setup -14.1 ps (TNS -71.8 ps) and hold -2.4 ps::
 
-============================= ================= ========================= =========================
-figure                        r10 (release 1.1) r13, first ECO            r13, third ECO
-============================= ================= ========================= =========================
-sign-off                      SIGNOFF PASS      FAIL (slack, clocks,      FAIL (slack), 27 passed
+    clkbuf_2_3_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)                 52.47  367.23
+    g_engine[1].u_engine/eco_clock_sink_08322/A (BUFx12_ASAP7_75t_L)  24.65  391.88   (slew 94.60)
+    g_engine[1].u_engine/eco_clock_sink_08322/Y (BUFx12_ASAP7_75t_L)  46.90  438.77   (11.60 fF)
+    g_engine[1].u_engine/g_lane[1].lane_ab$_DFF_P_/CLK                 8.20  446.97
+    ...
+    -14.12   slack (VIOLATED)   lane_ab to g_engine[1].u_engine/row_b[2][22] (setup, slow)
+     -2.36   slack (VIOLATED)   g_engine[2].u_engine/message[0] to lane_ab's scan mux (hold, fast)
+
+The buffer's delay grew with the 11.6 fF of the wire's second half, and the
+edge came later than beside the register, not earlier; the ECO session's
+estimate (404.3 ps) had no parasitics on the new nets. The flow's report
+matched the sign-off within 0.1 ps on the third ECO (-6.15 ps both), so the
+sign-off was not run on this layout. The cause common to rounds three and
+four: ``lane_ab``'s paths into ``row_b`` meet setup only with the early edge
+that the long wire from ``clkbuf_2_3_0`` gives it (397 ps at SS, about 45 ps
+before the leaf registers), and that same wire breaks the sign-off's
+clock-pin slew limit. A register clocked like its leaf neighbours needs its
+launch paths repaired too, and the stage repairs setup only where its session
+shows a miss, which it does not before the new clock nets are routed. Not
+tried: a timing round inside the stage after its route (extraction, then
+repair of the paths from such registers, then another route), or a setup
+margin on the paths a delayed register launches.
+
+Release 1.2 is therefore not made. The flow kept on main stays that of
+release 1.1 (``SDFHx1``, run r10, SIGNOFF PASS). The ECO stage's steps land
+on main, where they add nothing on release 1.1's route (no register clock pin
+above 50 ps of slew at the slow corner, hold +6.4 ps at the stage's start, no
+early port register). The scan-mux flow, the views scripts that give a
+functional-mode-untimed ``scan_in`` no arcs (with the spoiled-arc check), and
+the reset crossings listed for the shift mode stay on the release-1.2 branch,
+kept reachable from main, where the CI run (``.ci/run`` from a fresh clone
+with an empty HOME, at 5a26bf7) read "ci: 7 passed, 0 failed" in 28 minutes.
+The data-side buffers behind a delayed port register (commit 2ac7a15) were
+run on r12's route in a session that stopped before routing (six registers,
+36 buffers) and were not exercised by r13, which had no early port register;
+no routed layout or sign-off has judged them.
+
+============================= ================= ========================= ========================= ==========================
+figure                        r10 (release 1.1) r13, first ECO            r13, third ECO            r13, fourth ECO
+============================= ================= ========================= ========================= ==========================
+sign-off                      SIGNOFF PASS      FAIL (slack, clocks,      FAIL (slack), 27 passed   not run
                                                 crossings), 25 passed
-setup, func SS                +17.4 ps          -21.1 ps                  -6.2 ps
-hold, worst                   +2.8 ps           passed                    +5.0 ps
-standard-cell area (sign-off) 8,265 um2         \-                        8,762 um2
-power, TT workload            65.5 mW           \-                        66.4 mW
-global route M2 / M3          9.31% / 5.45%     6.88% / 5.35%             6.88% / 5.35%
-placed utilization            45.6%             47.6%                     47.6%
-============================= ================= ========================= =========================
+setup, func SS                +17.4 ps          -21.1 ps                  -6.2 ps                   -14.1 ps (flow's report)
+hold, worst                   +2.8 ps           passed                    +5.0 ps                   -2.4 ps (flow's report)
+standard-cell area (sign-off) 8,265 um2         \-                        8,762 um2                 \-
+power, TT workload            65.5 mW           \-                        66.4 mW                   \-
+global route M2 / M3          9.31% / 5.45%     6.88% / 5.35%             6.88% / 5.35%             6.88% / 5.35%
+placed utilization            45.6%             47.6%                     47.6%                     47.6%
+============================= ================= ========================= ========================= ==========================
 
 The global-route figures are those of trial r11b's global route, which r13
 continues; the ECO keeps it.

@@ -21,7 +21,7 @@ Setup meets timing by 17.4 ps and hold by 2.8 ps in both modes at SS, TT and
 FF; the ECO stage split the one net that release 1.0 (run r08) left over the
 slew limit (322 ps at FF), whose far loads now read 55 ps. The project's
 own checks pass except the global-route congestion target, missed after
-eleven attempts (runs r02 to r11), which stands in `signoff/pending`.
+twelve attempts (runs r02 to r13), which stands in `signoff/pending`.
 
 The Liberty views of release 1.1 were written again after its run, from the
 same layout and extraction, by characterising the block's own flat timing
@@ -72,7 +72,7 @@ commit 0ecd66f, which is also the RTL of every bench figure here.
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 45.6% placed | met |
 | SLVT share | at most 28% of cells | 21.6% of 53,816 cells (final layout) | met |
-| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.31%, M3 5.45%, M4 1.01%, M5 0.60%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after eleven attempts, pending |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.31%, M3 5.45%, M4 1.01%, M5 0.60%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target; scan-mux layout (r13) M2 6.88%, M3 5.35%, not signed off | missed after twelve attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
 | static IR drop | at most 3% per rail | 1.14% (8.0 mV), fed at the assumed M8 crossings | met |
@@ -146,10 +146,12 @@ target, and a flop with a scan mux of its own stayed within it but lost
 12.6 ps of setup at global route; neither is in the flow. Run r12 took the
 `SDFHx4` layout through the ECO stage and the sign-off, which failed hold by
 13.8 ps at one scan input (`runs/r12_sdfhx4.rst`). Run r13 took the scan-mux layout
-through rounds of the ECO stage and the sign-off: the third round failed
-setup by 6.2 ps (27 checks passed) and the fourth had not been judged when
-this was written (`runs/r13_release.rst`); the flow on main stays that of
-release 1.1. M3 follows the
+(M2 6.88%, M3 5.35%, within the utilization target) through four rounds of
+the ECO stage: the third round's sign-off failed setup by 6.2 ps with 27
+checks passed, and the fourth read 14.1 ps short in the flow's report, both
+at one register whose early clock edge comes from a long wire that also
+breaks the clock-pin slew limit (`runs/r13_release.rst`). Release 1.2 was
+not made, and the flow on main stays that of release 1.1. M3 follows the
 buses that the floorplan makes vertical while M5 stays near 1%.
 
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
