@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source $::env(VCB_FLOW)/netlist_trace.tcl
 
 # the nets of a clock root and of the buffers below it, down to the clock gates
 proc tree_nets {root} {
@@ -85,8 +86,8 @@ foreach entry $::vcb_sram_clocks {
     } else {
       set flops {}
       foreach iterm [[$pin getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-          lappend flops [$iterm getInst]
+        if {[data_flop $iterm] ne "NULL"} {
+          lappend flops [data_flop $iterm]
         }
       }
     }

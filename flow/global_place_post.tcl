@@ -1,14 +1,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(VCB_FLOW)/netlist_trace.tcl
 
 proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
 # SRAM registers at the pins
-# A flop that takes an SRAM's read data, or drives an input of that SRAM alone (directly or through one inverter),
-# is moved into the pin channel in line with its pin, with its inverter. Global placement leaves many of them
-# halfway to their other end.
+# A flop that takes an SRAM's read data (with its scan mux), or drives an input of that SRAM alone (directly or
+# through one inverter), is moved into the pin channel in line with its pin, with its inverter. Global placement
+# leaves many of them halfway to their other end.
 proc only_load {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -46,8 +47,11 @@ foreach sram [$block getInsts] {
     set cells {}
     if {[$pin isOutputSignal]} {
       set load [only_load $net]
-      if {$load ne "NULL" && [[$load getMTerm] getName] eq "D" && [is_flop [$load getInst]]} {
+      if {$load ne "NULL" && [data_flop $load] ne "NULL"} {
         set cells [list [$load getInst]]
+        if {[$load getInst] ne [data_flop $load]} {
+          lappend cells [data_flop $load]
+        }
       }
     } elseif {[only_load $net] eq $pin} {
       set driver [net_driver $net]

@@ -1,5 +1,35 @@
 # netlist tracing shared by the scan stitcher and the floorplan check
 
+# scan flops: DFFHQN cells, each behind the AO22 scan mux named after it
+proc scan_mux {flop} {
+  return [[ord::get_db_block] findInst "[$flop getName]_scan_mux"]
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[string match DFFHQN* [[$inst getMaster] getName]] && [scan_mux $inst] ne "NULL"}]
+}
+
+proc scan_input {flop} {
+  return [[scan_mux $flop] findITerm B1]
+}
+
+proc is_scan_mux {inst} {
+  return [string match *_scan_mux [$inst getName]]
+}
+
+# the flop whose data a pin is: the flop's own D, or the functional input of its scan mux
+proc data_flop {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {$pin eq "D" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  if {$pin eq "A1" && [is_scan_mux $inst]} {
+    return [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]
+  }
+  return NULL
+}
+
 # the clock port behind a flop, through its clock gate, or empty behind the test clock mux
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -26,8 +56,8 @@ proc clock_port {inst} {
   return ""
 }
 
-# The loads of a net that the block's function reads: scan inputs of flops and the buffers that drive a scan-out
-# port are left out.
+# The loads of a net that the block's function reads: the scan muxes' scan and enable inputs and the buffers that
+# drive a scan-out port are left out.
 proc functional_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -37,7 +67,7 @@ proc functional_loads {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin in {SI SE}} {
+    if {[is_scan_mux $inst] && $pin ne "A1"} {
       continue
     }
     if {[string match BUF* $master]} {
@@ -51,9 +81,9 @@ proc functional_loads {net} {
   return $loads
 }
 
-# A flop whose output feeds one flop's D alone, directly or through one inverter or buffer: the first stage of a
-# synchronizer or a plain delay stage. The scan flops have only QN, so a synchronizer's first stage reaches its
-# second through an inverter. No scan chain may end on such a flop.
+# A flop whose output feeds one flop's data alone, directly or through one inverter or buffer: the first stage of a
+# synchronizer or a plain delay stage. The flops have only QN, so a synchronizer's first stage reaches its second
+# through an inverter. No scan chain may end on such a flop.
 proc feeds_one_flop_alone {inst} {
   set out [$inst findITerm QN]
   if {$out eq "NULL"} {
@@ -65,10 +95,13 @@ proc feeds_one_flop_alone {inst} {
   set loads [functional_loads [$out getNet]]
   for {set step 0} {$step < 2 && [llength $loads] == 1} {incr step} {
     set load [lindex $loads 0]
+    if {[data_flop $load] ne "NULL"} {
+      return 1
+    }
     set cell [$load getInst]
     set master [[$cell getMaster] getName]
     if {[regexp {^(SDF|DFF)} $master]} {
-      return [expr {[[$load getMTerm] getName] eq "D"}]
+      return 0
     }
     if {![regexp {^(INV|BUF)} $master]} {
       return 0

@@ -80,7 +80,7 @@ proc place_near {inst x y} {
 # scan flops by place and by clock net, which is a clock gate's output for a gated flop
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[is_scan_flop $inst]} {
     set clock [[$inst findITerm CLK] getNet]
     lappend flops [list $inst {*}[center $inst] [expr {$clock eq "NULL" ? "" : [$clock getName]}]]
   }
@@ -174,12 +174,12 @@ for {set strip_index 0} {$strip_index < $chain_count} {incr strip_index} {
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $buffered
   place_near $buffer $input_x $input_y
-  [[lindex $order 0] findITerm SI] connect $buffered
+  [scan_input [lindex $order 0]] connect $buffered
 
   # links
   for {set link 1} {$link < [llength $order]} {incr link} {
     set previous [output_net [lindex $order [expr {$link - 1}]]]
-    [[lindex $order $link] findITerm SI] connect $previous
+    [scan_input [lindex $order $link]] connect $previous
   }
 
   # scan output, replacing the tie-low of the RTL

@@ -276,8 +276,8 @@ proc forward {net} {
         if {$out ne "NULL"} {
           lappend nets $out
         }
-      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend reached [list flop $inst]
+      } elseif {[is_scan_mux $inst] && [[$iterm getMTerm] getName] eq "B1"} {
+        lappend reached [list flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]]
       }
     }
     foreach port [$current getBTerms] {
@@ -293,7 +293,7 @@ source [file join [file dirname [info script]] .. flow netlist_trace.tcl]
 
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[is_scan_flop $inst]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -343,30 +343,36 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   lappend lengths $length
 }
+# every scan mux takes scan_en on B2 and its complement on A2, through buffers and inverters
 set enabled {}
 set scan_enable [[$block findBTerm scan_en] getNet]
-set nets [list $scan_enable]
+set nets [list [list $scan_enable 0]]
 for {set next 0} {$next < [llength $nets]} {incr next} {
-  foreach iterm [[lindex $nets $next] getITerms] {
+  lassign [lindex $nets $next] net inverted
+  foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
-      dict set enabled [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match BUF* $master]} {
+      lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+    } elseif {[string match INV* $master]} {
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {[is_scan_mux $inst] && $pin eq [expr {$inverted ? "A2" : "B2"}]} {
+      dict incr enabled [string range [$inst getName] 0 end-9]
     }
   }
 }
 set unenabled 0
 dict for {name seen} $scan_flops {
-  if {![dict exists $enabled $name]} {
+  if {![dict exists $enabled $name] || [dict get $enabled $name] != 2} {
     incr unenabled
   }
 }
 if {$unenabled} {
-  fail "$unenabled scan flops have SE off scan_en"
+  fail "$unenabled scan muxes lack scan_en on B2 or its complement on A2"
 }
 set missing 0
 dict for {name seen} $scan_flops {

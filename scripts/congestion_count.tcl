@@ -69,10 +69,10 @@ foreach inst [$block getInsts] {
   dict lappend cell_module $x,$y [module_of [$inst getName]]
 }
 
-# gcells that a scan flop covers: its own M2 shapes take most of the M2 tracks over it
+# gcells that a scan flop or its scan mux covers
 set flop_gcells [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDF|DFFHQN)} [[$inst getMaster] getName]] && ![string match *_scan_mux [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -1,6 +1,7 @@
 read_db $::env(VCB_ODB)
 set block [ord::get_db_block]
 set chain $::env(VCB_CUT_CHAIN)
+source [file join [file dirname [info script]] .. flow netlist_trace.tcl]
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -13,7 +14,7 @@ proc driver {net} {
 
 proc previous_flop {net} {
   set inst [driver $net]
-  while {$inst ne "NULL" && ![string match SDFH* [[$inst getMaster] getName]]} {
+  while {$inst ne "NULL" && ![is_scan_flop $inst]} {
     set inst [driver [[$inst findITerm A] getNet]]
   }
   return $inst
@@ -22,12 +23,12 @@ proc previous_flop {net} {
 # walk halfway up the chain from its output, then let one flop take the scan input of the flop before it
 set flop [previous_flop [[$block findBTerm "scan_out\[$chain\]"] getNet]]
 for {set step 0} {$step < 300} {incr step} {
-  set flop [previous_flop [[$flop findITerm SI] getNet]]
+  set flop [previous_flop [[scan_input $flop] getNet]]
 }
-set skipped [previous_flop [[$flop findITerm SI] getNet]]
-set scan_input [[$skipped findITerm SI] getNet]
-[$flop findITerm SI] disconnect
-[$flop findITerm SI] connect $scan_input
+set skipped [previous_flop [[scan_input $flop] getNet]]
+set bypass [[scan_input $skipped] getNet]
+[scan_input $flop] disconnect
+[scan_input $flop] connect $bypass
 puts "scan_cut: chain $chain, [$flop getName] now bypasses [$skipped getName]"
 
 set physical {}

@@ -1,5 +1,6 @@
 read_db $::env(VCB_ODB)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. flow netlist_trace.tcl]
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -13,7 +14,7 @@ proc driver {net} {
 # chains traced back from each scan output through buffers and inverters
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[is_scan_flop $inst]} {
     incr scan_flops
   }
 }
@@ -38,10 +39,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "QN"} {
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "QN"} {
       incr length
       incr inversions
-      set net [[$inst findITerm SI] getNet]
+      set net [[scan_input $inst] getNet]
     } elseif {[string match INV* $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
