@@ -256,9 +256,10 @@ reset, so they fall in the cycle the reset pin falls.
 Scan and clock gating
 ---------------------
 
-Flip-flops are mapped to ``DFFHQNx*`` (``DFFHQx4`` is not used) and swapped
-to ``SDFH*`` by the project's database script after floorplan, then stitched
-by location into 16 chains after global placement. No flip-flop has an
+Flip-flops are mapped to ``DFFHQNx*`` (``DFFHQx4`` is not used) and each gets
+a scan mux of its own (``AO22x1``, selected by ``scan_en`` and its complement)
+in front of D from the project's database script after floorplan, then the
+flops are stitched by location into 16 chains after global placement. No flip-flop has an
 asynchronous reset except the reset synchronizers. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test enable on ``scan_en``.
 The engines, message registers, leaf and FIFO entries, the node queue and the

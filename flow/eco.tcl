@@ -212,6 +212,38 @@ dict for {name slew} $slew_nets {
   }
 }
 
+# Register clock pins with a slow edge. The sign-off holds every register's clock pin to 60 ps of slew at TT. The tree
+# step gives a lone register far from its driver a buffer of its own, but two far registers on one inner tree net pass
+# that rule: in run r13's base route u_tree_stage/u_pending/read_done and g_engine[1].u_engine/g_lane[1].lane_ab hung
+# on clknet_2_3_0_core_clk_regs, 119 and 105 um from its driver, and read 116 ps at TT (128.5 and 114.1 ps at the
+# slow corner here; no other register above 50 ps). Each register whose clock pin reads more than VCB_ECO_CLOCK_SLEW
+# ps at the slow corner with the routed parasitics gets a BUFx12 beside it, so that the long wire ends on a buffer
+# input as the tree's other branches do. Its edge comes later by about the buffer's delay, less what the sharper edge
+# saves in its clock-to-output delay; the setup repair below sees the paths that it launches.
+set clock_slew_bound [expr {[info exists ::env(VCB_ECO_CLOCK_SLEW)] ? $::env(VCB_ECO_CLOCK_SLEW) : 60}]
+set sink_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {![llength $pin]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_bound} {
+    continue
+  }
+  set launch [get_property [get_pins "[$inst getName]/QN"] slack_max]
+  lassign [eco_iterm_xy [$inst findITerm CLK]] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name eco_clock_sink_$sink_buffers -net_name eco_clock_sink_net_$sink_buffers
+  incr sink_buffers
+  puts [format "eco: %s: clock pin at %.1f ps of slew, a BUFx12 of its own beside it (setup slack from it %s ps before)" \
+    [$inst getName] $slew [eco_ps $launch]]
+}
+puts "eco: $sink_buffers registers with a slow clock edge buffered"
+
 # Early port registers. The sign-off holds the clock of every port register within 5% of the period of their mean
 # arrival. A scan-chain end behind a clock gate can come early (g_engine[2].u_engine/message[129], the first flop of
 # chain 4, 58 ps before the mean at SS in run r12), so each port register more than VCB_ECO_SKEW_SHARE percent of the
@@ -275,8 +307,14 @@ dict for {clock entries} [vcb_port_arrivals] {
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
+# The hold repair judges a new buffer's delay by wire-load models once nets have changed (EST-0027), so it cannot see
+# what the buffer costs a path that shares the buffered net. In run r13's first ECO it mended a 0.04 ps hold miss
+# (out_valid from dig_tready, which the sign-off read at +7.0 ps before the ECO) with a BUFx2 on the dig_tready port
+# net, 42 ps of delay that took the clock gate's enable behind the same net from positive to -21.1 ps of setup at
+# sign-off. A hold buffer now goes only where every path through it keeps VCB_ECO_HOLD_SETUP_MARGIN ps of setup.
+set hold_setup_margin [expr {[info exists ::env(VCB_ECO_HOLD_SETUP_MARGIN)] ? $::env(VCB_ECO_HOLD_SETUP_MARGIN) : 50}]
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -setup_margin 0 -hold_margin 0 -verbose
+  repair_timing -hold -setup_margin $hold_setup_margin -hold_margin 0 -verbose
 }
 
 # only new and resized cells move

@@ -60,15 +60,15 @@ load_ff = 2.0
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
-modes = ["func"]
-reason = "core_rst_n asserts asynchronously and is released through the two-flop reset synchronizer u_core_reset_sync on core_clk"
+modes = ["func", "shift"]
+reason = "core_rst_n asserts asynchronously and is released through the two-flop reset synchronizer u_core_reset_sync on core_clk; the synchronizer stays off the scan chains, and in shift mode the scan muxes in front of the other flops leave its path to be timed as in the functional mode"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.u_first", "u_ring_reset_sync.u_second"]
-modes = ["func"]
-reason = "ring_rst_n asserts asynchronously and is released through the two-flop reset synchronizer u_ring_reset_sync on the ring clock"
+modes = ["func", "shift"]
+reason = "ring_rst_n asserts asynchronously and is released through the two-flop reset synchronizer u_ring_reset_sync on the ring clock; the synchronizer stays off the scan chains, and in shift mode the scan muxes in front of the other flops leave its path to be timed as in the functional mode"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -48,7 +48,7 @@ synthesized netlist.
 
 | quantity | area |
 | --- | --- |
-| standard cells, with SDFH in place of every DFFHQN | 7,455 um2 |
+| standard cells at RTL freeze, with SDFH in place of every DFFHQN | 7,455 um2 |
 | eight `fakeram_256x64` and one `fakeram7_64x256` | 7,174 um2 |
 | taps and end caps (estimate) | 174 um2 |
 | core at 46% | 32,303 um2 |
@@ -95,15 +95,18 @@ across its M4 supply rails. The M6 to M7 vias use a 0.078 um cut pitch, because 
 
 ## Scan
 
-`flow/scan_swap.tcl` runs after the floorplan and rebuilds every `DFFHQNx1` to `x3` as `SDFHx1` to `x3` under its
-own name, with SE on `scan_en`. SDFHx4, whose M2 blocks two tracks of the row where SDFHx1 blocks five, halved the
-M2 crowding over flops but raised the placed utilization to 48.5%, outside the floorplan target, and is not used
-(run r11). The reset synchronizers (`DFFASRHQNx1`) keep their cells and stay off the chains.
+`flow/scan_swap.tcl` runs after the floorplan. Every `DFFHQNx1` to `x3` keeps its cell and gets a scan mux of its
+own in front of D, an `AO22x1` named after the flop (`<flop>_scan_mux`): A1 the functional data and A2 the complement
+of `scan_en` (one `INVx2`, `scan_en_inverter`, whose net the flow buffers), B1 the scan input and B2 `scan_en`.
+`DFFHQN` has no M2 pin and three M2 obstructions and the `AO22` has M1 pins only, where `SDFHx1`, the scan cell of
+releases 1.0 and 1.1, blocks five of the row's M2 tracks over a third of its width or more (run r11, trial b).
+`SDFHx4`, which blocks two, placed at 48.5% utilization, outside the floorplan target, and is not used (runs r11 and
+r12). The reset synchronizers (`DFFASRHQNx1`) keep their cells and stay off the chains.
 `flow/scan_stitch.tcl` runs after global placement and stitches 16 chains by location. The chains take strips of
 equal count from west to east, each climbing one half of its strip and coming down the other, so both ends lie at
 the south edge near the scan pins. Within each half the flops of one clock net are stitched in a row, because a link
-between two branches of the tree sees their skew and needs hold buffers. `scan_in[i]` feeds the first SI and
-`scan_out[i]` is driven from the last QN, each through a port buffer, in place of the RTL's tie-low. SDFH has QN
+between two branches of the tree sees their skew and needs hold buffers. `scan_in[i]` feeds the first mux's B1 and
+`scan_out[i]` is driven from the last QN, each through a port buffer, in place of the RTL's tie-low. `DFFHQN` has QN
 only, so every stage inverts. Both ends of a chain are core_clk flops, because the scan ports are timed on core_clk
 and a ring register behind the test clock mux would turn the port path into a clock crossing. No chain ends on a
 flop whose output feeds one flip-flop alone, which keeps chain ends off synchronizer first stages.
@@ -136,7 +139,9 @@ check gives each gate output a clock of its own there, since sign-off times thos
 the loads of every net whose routed slew comes within 5% of Liberty's 320 ps (`VCB_ECO_SLEW_MARGIN`), into groups of
 at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre;
 gives each port register whose clock arrives more than 4% of the period before the mean (`VCB_ECO_SKEW_SHARE`) one
-`BUFx2` at its clock pin for each 15 ps it is short, since the sign-off holds port registers within 5%; repairs setup and hold only where the routed parasitics show a miss; legalizes the new cells with all others locked;
+`BUFx2` at its clock pin for each 15 ps it is short, since the sign-off holds port registers within 5%, and as many
+`BUFx2` on each of that register's data inputs, so that the paths into it keep their hold and setup in every mode;
+repairs setup and hold only where the routed parasitics show a miss; legalizes the new cells with all others locked;
 reroutes the nets whose pins changed and the local nets of their neighbours; and, for a pin that the router reports
 without an access point (DRT-1231), destroys the wires of that pin's net as well and routes again, up to four rounds.
 The placement estimate that the flow's own repair judges by read the one net that it split in run r09 59% below its
@@ -144,5 +149,6 @@ routed slew (`runs/r09_eco.rst`). On release 1.1's route the port registers' ear
 the mean, against a bound of 35.5 ps, so that step adds nothing there (`scripts/port_clock_spread.tcl` on run r10's
 routed database, run through the flow's `run` target). On run r12's route (SDFHx4) the step delayed six early port
 registers and mended port skew (58.2 ps to 30.8), but the later edge at the first flop of scan chain 4 took the hold
-of its scan input from `scan_in[4]` 14 ps below zero, which the stage's hold repair did not see; the step does not yet
-check the inputs of the registers that it delays (`runs/r12_sdfhx4.rst`).
+of its scan input from `scan_in[4]` 14 ps below zero, which the stage's hold repair did not see: the new clock nets
+carry no parasitics until they are routed, and a mode that holds `scan_en` hides the scan path behind a scan mux. The
+data-side buffers were added for that (`runs/r12_sdfhx4.rst`, `runs/r13_release.rst`).
