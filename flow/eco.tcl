@@ -307,15 +307,45 @@ dict for {clock entries} [vcb_port_arrivals] {
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
-# The hold repair judges a new buffer's delay by wire-load models once nets have changed (EST-0027), so it cannot see
-# what the buffer costs a path that shares the buffered net. In run r13's first ECO it mended a 0.04 ps hold miss
-# (out_valid from dig_tready, which the sign-off read at +7.0 ps before the ECO) with a BUFx2 on the dig_tready port
-# net, 42 ps of delay that took the clock gate's enable behind the same net from positive to -21.1 ps of setup at
-# sign-off. A hold buffer now goes only where every path through it keeps VCB_ECO_HOLD_SETUP_MARGIN ps of setup.
-set hold_setup_margin [expr {[info exists ::env(VCB_ECO_HOLD_SETUP_MARGIN)] ? $::env(VCB_ECO_HOLD_SETUP_MARGIN) : 50}]
+# Hold. OpenROAD's repair judges a new buffer's delay by wire-load models once nets have changed (EST-0027), and it
+# buffers the driver's net, which other paths share. In run r13's first ECO it mended a 0.04 ps hold miss (out_valid
+# from dig_tready, which the sign-off read at +7.0 ps before the ECO) with a BUFx2 on the dig_tready port net, 42 ps
+# of delay that took the clock gate's enable behind the same net from positive to -21.1 ps of setup at sign-off; a
+# setup margin of 50 ps on the repair placed the same buffer. So each endpoint that misses hold here gets BUFx2 cells
+# at its own pin, through which only its own paths pass: one for each VCB_ECO_HOLD_STEP ps (8) that it lies below
+# VCB_ECO_HOLD_TARGET ps (5), and only while the pin keeps 30 ps of setup for each buffer; an endpoint that cannot
+# take them is left to the sign-off and named.
+set hold_target [expr {[info exists ::env(VCB_ECO_HOLD_TARGET)] ? $::env(VCB_ECO_HOLD_TARGET) : 5}]
+set hold_step [expr {[info exists ::env(VCB_ECO_HOLD_STEP)] ? $::env(VCB_ECO_HOLD_STEP) : 8}]
+set hold_buffers 0
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -setup_margin $hold_setup_margin -hold_margin 0 -verbose
+  set hold_pins {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[lsearch -exact $hold_pins $pin] < 0} {
+      lappend hold_pins $pin
+    }
+  }
+  foreach pin $hold_pins {
+    set name [get_full_name $pin]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set count [expr {max(1, int(ceil(($hold_target - $hold) / double($hold_step))))}]
+    if {[string first / $name] < 0 || $setup < 30.0 * $count} {
+      puts [format "eco: %s misses hold by %.1f ps, setup slack %s ps: left to the sign-off" $name [expr {-$hold}] \
+        [eco_ps $setup]]
+      continue
+    }
+    lassign [eco_iterm_xy [sta::sta_to_db_pin $pin]] x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+      incr hold_buffers
+    }
+    puts [format "eco: %s: hold slack %.1f ps, setup slack %.1f ps, %d BUFx2 at the pin" $name $hold $setup $count]
+  }
 }
+puts "eco: $hold_buffers hold buffers"
 
 # only new and resized cells move
 set locked {}
