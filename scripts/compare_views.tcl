@@ -346,10 +346,17 @@ foreach corner {SS FF} {
       set low ""
       set high ""
       set off {}
+      set untimed {}
       foreach port $members {
         set key [list $port $check]
         set flat_slack [lindex [dict get $flat $key] 0]
         set view_slack [lindex [dict get $view $key] 0]
+        # a port that reaches no timing check in the functional mode (a scan input behind its scan mux, whose
+        # select the mode holds) has no slack in flat timing; the view must then give it no arc either
+        if {$flat_slack eq "none" && $view_slack eq "none"} {
+          lappend untimed $port
+          continue
+        }
         if {$flat_slack eq "none" || $view_slack eq "none"} {
           fail liberty "$corner $port $check: no slack [expr {$flat_slack eq "none" ? "flat" : "with the view"}]"
           continue
@@ -392,6 +399,19 @@ foreach corner {SS FF} {
           set load [expr {$load_ff + [dict get $tables_now $port capacitance]}]
           foreach table {cell_rise cell_fall} {
             lappend figures [table_value [dict get $tables_now $port rising_edge $table] $load]
+          }
+        }
+      }
+      if {[llength $untimed]} {
+        puts [format "compare_views: liberty %s %-14s %-22s untimed in the functional mode in flat timing and with the view: %d of %d ports" \
+          $corner $group $check [llength $untimed] [llength $members]]
+        if {!$output} {
+          foreach port $untimed {
+            foreach analysis {early late} {
+              if {[dict exists $tables($analysis) $port setup_rising] || [dict exists $tables($analysis) $port hold_rising]} {
+                fail liberty "$corner $port has a $analysis arc in the view but no path in flat timing"
+              }
+            }
           }
         }
       }

@@ -143,6 +143,29 @@ proc port_slack {name property} {
   return $slack
 }
 
+# A data input that reaches no timing check in the functional mode has no arc in the view, as the reset and test pins:
+# with a scan mux in front of every flop, scan_in meets only the mux input that scan_en, held at 0, deselects. It is
+# named here, and the comparison with flat timing holds the view to the same (scripts/compare_views.tcl).
+worst_slack -max
+set timed_inputs {}
+foreach port $data_inputs {
+  set name [lindex $port 0]
+  set finite 0
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    set slack [get_property [get_ports $name] $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      incr finite
+    }
+  }
+  if {$finite == 0} {
+    puts "liberty_view: $name reaches no timing check in the functional mode: a pin without arcs in the view"
+    lappend other_inputs $name
+  } else {
+    lappend timed_inputs $port
+  }
+}
+set data_inputs $timed_inputs
+
 # The input slews bracket the slews that the driver of the constraints gives at the data pins, about 12 ps at SS and
 # 6 ps at FF and up to 48 ps and 22 ps at dig_tready, and the end of this script checks them. The loads bracket the
 # 2 fF of the constraints.

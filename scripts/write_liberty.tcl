@@ -87,7 +87,7 @@ proc write_view {path library analysis} {
           "${indent}    timing_sense : positive_unate;" "${indent}    cell_rise (scalar) \{" \
           "${indent}      values ($delay);" "${indent}    \}" "${indent}  \}"
       }
-    } elseif {$direction eq "in" && $clock ne ""} {
+    } elseif {$direction eq "in" && $clock ne "" && $name ni $other_inputs} {
       foreach {check type} {setup setup_rising hold hold_rising} {
         set tables {}
         foreach {rf table} {rise rise_constraint fall fall_constraint} {
