@@ -134,7 +134,8 @@ check-views: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	$(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK)) | tee $(VIEWS_WORK)/compare.log; test $${PIPESTATUS[0]} -eq 0
 
 # A copy of the abstract with lde_tvalid on the north edge, flat timing of a copy of the functional SS constraints
-# whose LDE input budget is 600 ps, and a copy of the late SS view whose dig_tvalid arc is 20 ps late must each fail
+# whose LDE input budget is 600 ps, a copy of the late SS view whose dig_tvalid arc is 20 ps late, and a copy of it
+# that gives scan_in[0], which reaches no timing check in the functional mode, the arcs of lde_tvalid must each fail
 # for that reason.
 check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	mkdir -p $(VIEWS_WORK)/spoiled
@@ -160,6 +161,15 @@ check-views-fails: $(VIEWS_FLAT) $(VIEWS_MODEL)
 	grep -q '^compare_views: FAIL liberty: SS digest outputs setup: 1 of 283 .* such as dig_tvalid$$' \
 	  $(VIEWS_WORK)/spoiled-liberty/compare.log
 	! grep -q '^compare_views: FAIL \(lef\|sdc\)' $(VIEWS_WORK)/spoiled-liberty/compare.log
+	mkdir -p $(VIEWS_WORK)/spoiled-arc
+	cp $(VIEWS)/vcb_SS_early.lib $(VIEWS)/vcb_FF_early.lib $(VIEWS)/vcb_FF_late.lib $(VIEWS_WORK)/ports_model_*.tsv \
+	  $(VIEWS_WORK)/spoiled-arc/
+	tclsh scripts/spoil_liberty_arc.tcl $(VIEWS)/vcb_SS_late.lib $(VIEWS_WORK)/spoiled-arc/vcb_SS_late.lib 'scan_in[0]' \
+	  lde_tvalid
+	! $(call compare_views,$(VIEWS)/vcb.lef,$(VIEWS_WORK),$(VIEWS_WORK)/spoiled-arc) > $(VIEWS_WORK)/spoiled-arc/compare.log
+	grep -q '^compare_views: FAIL liberty: SS scan_in\[0\] has a late arc in the view but no path in flat timing$$' \
+	  $(VIEWS_WORK)/spoiled-arc/compare.log
+	! grep -q '^compare_views: FAIL \(lef\|sdc\)' $(VIEWS_WORK)/spoiled-arc/compare.log
 
 # the whole sign-off from a clean checkout: flow to GDS, the ECO stage on the routed layout, the command, the project's
 # own checks, then the views (VARIANT=base judges the flow's route without the ECO)
