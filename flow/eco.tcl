@@ -217,9 +217,13 @@ dict for {name slew} $slew_nets {
 # that rule: in run r13's base route u_tree_stage/u_pending/read_done and g_engine[1].u_engine/g_lane[1].lane_ab hung
 # on clknet_2_3_0_core_clk_regs, 119 and 105 um from its driver, and read 116 ps at TT (128.5 and 114.1 ps at the
 # slow corner here; no other register above 50 ps). Each register whose clock pin reads more than VCB_ECO_CLOCK_SLEW
-# ps at the slow corner with the routed parasitics gets a BUFx12 beside it, so that the long wire ends on a buffer
-# input as the tree's other branches do. Its edge comes later by about the buffer's delay, less what the sharper edge
-# saves in its clock-to-output delay; the setup repair below sees the paths that it launches.
+# ps at the slow corner with the routed parasitics gets a BUFx12 of its own, so that the long wire ends on a buffer
+# input as the tree's other branches do. A buffer beside the register delayed its edge by the buffer's own delay at a
+# slow input edge: 44 ps at SS for lane_ab in run r13's third ECO, whose launch had 28.3 ps of setup, so setup went to
+# -6 ps; moving it onto the nearest leaf net (18 um away) gave the same late edge (-8 ps in the ECO session). So the
+# BUFx12 stands halfway along the wire, between the net's driver and the register: each half has a quarter of the
+# wire's delay, and the edge moves by about the buffer's delay less half the wire's.
+source $::env(VCB_FLOW)/clock_fix.tcl
 set clock_slew_bound [expr {[info exists ::env(VCB_ECO_CLOCK_SLEW)] ? $::env(VCB_ECO_CLOCK_SLEW) : 60}]
 set sink_buffers 0
 foreach inst [$block getInsts] {
@@ -235,11 +239,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set launch [get_property [get_pins "[$inst getName]/QN"] slack_max]
-  lassign [eco_iterm_xy [$inst findITerm CLK]] x y
+  set clock_iterm [$inst findITerm CLK]
+  lassign [eco_iterm_xy $clock_iterm] x y
+  set driver [vcb_driver_iterm [$clock_iterm getNet]]
+  if {$driver ne "NULL"} {
+    lassign [eco_iterm_xy $driver] dx dy
+    set x [expr {($x + $dx) / 2}]
+    set y [expr {($y + $dy) / 2}]
+  }
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name eco_clock_sink_$sink_buffers -net_name eco_clock_sink_net_$sink_buffers
   incr sink_buffers
-  puts [format "eco: %s: clock pin at %.1f ps of slew, a BUFx12 of its own beside it (setup slack from it %s ps before)" \
+  puts [format "eco: %s: clock pin at %.1f ps of slew, a BUFx12 of its own halfway from its driver (setup slack from it %s ps before)" \
     [$inst getName] $slew [eco_ps $launch]]
 }
 puts "eco: $sink_buffers registers with a slow clock edge buffered"
@@ -255,7 +266,6 @@ puts "eco: $sink_buffers registers with a slow clock edge buffered"
 # same cell on both sides moves the data and the edge alike at every corner, so the hold and setup of the paths into
 # the register stay as the route had them in every mode. Paths out of the register lose the shift in setup, which the
 # setup repair below sees.
-source $::env(VCB_FLOW)/clock_fix.tcl
 set skew_share [expr {[info exists ::env(VCB_ECO_SKEW_SHARE)] ? $::env(VCB_ECO_SKEW_SHARE) : 4}]
 set skew_buffers 0
 dict for {clock entries} [vcb_port_arrivals] {
