@@ -192,3 +192,7 @@ placed utilization            45.6%             47.6%                     47.6% 
 
 The global-route figures are those of trial r11b's global route, which r13
 continues; the ECO keeps it.
+
+The routed layout after the fourth ECO round (``make picture`` on its
+``6_final.odb``) is ``r13_layout.png``: the scan muxes sit with their flops,
+so the module areas are those of trial b's placement (``r11_place_b.png``).
