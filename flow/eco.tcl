@@ -221,8 +221,12 @@ dict for {name slew} $slew_nets {
 # input as the tree's other branches do. A buffer beside the register delayed its edge by the buffer's own delay at a
 # slow input edge: 44 ps at SS for lane_ab in run r13's third ECO, whose launch had 28.3 ps of setup, so setup went to
 # -6 ps; moving it onto the nearest leaf net (18 um away) gave the same late edge (-8 ps in the ECO session). So the
-# BUFx12 stands halfway along the wire, between the net's driver and the register: each half has a quarter of the
-# wire's delay, and the edge moves by about the buffer's delay less half the wire's.
+# BUFx12 stands halfway along the wire, between the net's driver and the register. That was meant to give each half a
+# quarter of the wire's delay, but in the fourth ECO of run r13 the buffer took 46.9 ps driving the second half
+# (11.6 fF) from a 94.6 ps edge, lane_ab's edge came at 447 ps and the flow's report read -14.1 ps of setup on its
+# launch. The step mends the clock-pin slew but costs a register whose paths relied on its early edge, and nothing in
+# the stage repairs those paths yet: the setup repair below judges the new clock nets unrouted, without parasitics
+# (runs/r13_release.rst).
 source $::env(VCB_FLOW)/clock_fix.tcl
 set clock_slew_bound [expr {[info exists ::env(VCB_ECO_CLOCK_SLEW)] ? $::env(VCB_ECO_CLOCK_SLEW) : 60}]
 set sink_buffers 0
@@ -265,7 +269,9 @@ puts "eco: $sink_buffers registers with a slow clock edge buffered"
 # register (every input pin but the clock and the scan enable) gets as many BUFx2 of its own as its clock pin: the
 # same cell on both sides moves the data and the edge alike at every corner, so the hold and setup of the paths into
 # the register stay as the route had them in every mode. Paths out of the register lose the shift in setup, which the
-# setup repair below sees.
+# setup repair below sees only as far as its estimate of the unrouted new nets shows it. This step has not been
+# judged on a routed layout: r13 had no early port register, and on r12's route it ran in a session that stopped
+# before routing.
 set skew_share [expr {[info exists ::env(VCB_ECO_SKEW_SHARE)] ? $::env(VCB_ECO_SKEW_SHARE) : 4}]
 set skew_buffers 0
 dict for {clock entries} [vcb_port_arrivals] {

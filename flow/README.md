@@ -139,7 +139,8 @@ gives each port register whose clock arrives more than 4% of the period before t
 `BUFx2` at its clock pin for each 15 ps it is short, since the sign-off holds port registers within 5%, and as many
 `BUFx2` on each of that register's data inputs, so that the paths into it keep their hold and setup in every mode;
 gives each register whose clock pin reads more than 60 ps of slew at the slow corner (`VCB_ECO_CLOCK_SLEW`) a
-`BUFx12` halfway between its net's driver and the register; repairs setup only where the routed parasitics show a
+`BUFx12` halfway between its net's driver and the register (in run r13 this mended the slew but delayed the edge of
+`lane_ab`, whose launch paths then missed setup by 14.1 ps, which the stage does not repair); repairs setup only where the routed parasitics show a
 miss; gives each endpoint that misses hold one `BUFx2` at its own pin for each 8 ps below 5 ps
 (`VCB_ECO_HOLD_STEP`, `VCB_ECO_HOLD_TARGET`) where the pin keeps 30 ps of setup for each, in place of OpenROAD's hold
 repair, which buffered a shared net (run r13); legalizes the new cells with all others locked;
