@@ -150,9 +150,15 @@ read setup -14.1 ps (TNS -71.8 ps) and hold -2.4 ps::
 
 The buffer's delay grew with the 11.6 fF of the wire's second half, and the
 edge came later than beside the register, not earlier; the ECO session's
-estimate (404.3 ps) had no parasitics on the new nets. The flow's report
-matched the sign-off within 0.1 ps on the third ECO (-6.15 ps both), so the
-sign-off was not run on this layout. The cause common to rounds three and
+estimate (404.3 ps) had no parasitics on the new nets. The sign-off, run on
+this layout after the record's first version (``signoff run signoff/vcb.toml
+-j 6 -D variant=eco`` in the same checkout, beside the CI run), read the
+same setup miss; hold, clocks and crossings passed::
+
+    PASS  crossings    9 of 9 items passed, 322 s
+    FAIL  slack        41 of 42 items passed, 355 s
+        fail setup/func/SS: -0.014121 ns (at least 0), g_engine[1].u_engine/g_lane[1].lane_ab$_DFF_P_/QN to g_engine[1].u_engine/row_b[2][22]$_DFF_P_/D; 12 of 11752 endpoints miss, by 0.07176 ns in all
+    PASS  clocks       13 of 13 items passed, 630 s The cause common to rounds three and
 four: ``lane_ab``'s paths into ``row_b`` meet setup only with the early edge
 that the long wire from ``clkbuf_2_3_0`` gives it (397 ps at SS, about 45 ps
 before the leaf registers), and that same wire breaks the sign-off's
@@ -180,10 +186,11 @@ no routed layout or sign-off has judged them.
 ============================= ================= ========================= ========================= ==========================
 figure                        r10 (release 1.1) r13, first ECO            r13, third ECO            r13, fourth ECO
 ============================= ================= ========================= ========================= ==========================
-sign-off                      SIGNOFF PASS      FAIL (slack, clocks,      FAIL (slack), 27 passed   not run
+sign-off                      SIGNOFF PASS      FAIL (slack, clocks,      FAIL (slack), 27 passed   FAIL (slack)
                                                 crossings), 25 passed
-setup, func SS                +17.4 ps          -21.1 ps                  -6.2 ps                   -14.1 ps (flow's report)
-hold, worst                   +2.8 ps           passed                    +5.0 ps                   -2.4 ps (flow's report)
+setup, func SS                +17.4 ps          -21.1 ps                  -6.2 ps                   -14.1 ps
+hold, worst                   +2.8 ps           passed                    +5.0 ps                   passed (flow's report
+                                                                                                    -2.4 ps, scan_en free)
 standard-cell area (sign-off) 8,265 um2         \-                        8,762 um2                 \-
 power, TT workload            65.5 mW           \-                        66.4 mW                   \-
 global route M2 / M3          9.31% / 5.45%     6.88% / 5.35%             6.88% / 5.35%             6.88% / 5.35%

@@ -148,7 +148,7 @@ target, and a flop with a scan mux of its own stayed within it but lost
 13.8 ps at one scan input (`runs/r12_sdfhx4.rst`). Run r13 took the scan-mux layout
 (M2 6.88%, M3 5.35%, within the utilization target) through four rounds of
 the ECO stage: the third round's sign-off failed setup by 6.2 ps with 27
-checks passed, and the fourth read 14.1 ps short in the flow's report, both
+checks passed, and the fourth's failed it by 14.1 ps, both
 at one register whose early clock edge comes from a long wire that also
 breaks the clock-pin slew limit (`runs/r13_release.rst`). Release 1.2 was
 not made, and the flow on main stays that of release 1.1. M3 follows the

@@ -47,4 +47,4 @@ of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 | r10 | release 1.1: synthesis to GDS, ECO stage, whole sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS), own checks and views, all from a clean checkout | +17.4 (func, SS) | 0 | +7.9 (SS), +2.8 (FF, shift) | 0; M2 9.3%, M3 5.5% above 90% | 0 on 68 of 340 windows | 8,265 | [r10](r10_release.rst) |
 | r11 | global route, scan-cell trials (a SDFHx4, b DFFHQN with an AO22 scan mux) and M3 trials on a (c pin channels 16.2 um, d a column for each engine: not placed) | -0.1 (a), -12.6 (b), -11.0 (c) (global route) | not timed | +15.0 (a), +14.9 (b), +14.5 (c) (global route) | 0; M2 7.06% (a), 6.88% (b), 6.44% (c), M3 4.83% (a), 5.35% (b), 4.64% (c) above 90% | not routed | 9,626 (a), 8,879 (b), 9,570 (c) | [r11](r11_scan_trials.rst) |
 | r12 | trial r11a (SDFHx4) from its global route to GDS, ECO stage and whole sign-off (SIGNOFF FAIL: hold at scan_in[4] after the ECO stage delayed an early port register's clock; the first sign-off failed port skew, 58.2 ps) | +7.1 (func, SS) | 0 | -13.8 (shift, SS) | 0; M2 7.1%, M3 4.8% above 90% | 0 on 68 of 340 windows | 9,509 | [r12](r12_sdfhx4.rst) |
-| r13 | trial r11b (DFFHQN with an AO22 scan mux) from its global route to GDS, then four ECO rounds: two whole sign-offs (first: SIGNOFF FAIL on slack, clocks and crossings; third: SIGNOFF FAIL on setup, 27 passed), the fourth judged by the flow's final report only (setup -14.1 ps); release 1.2 not made | -6.2 (func, SS, third ECO) | -14.6 | +5.0 (third ECO) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r13](r13_release.rst) |
+| r13 | trial r11b (DFFHQN with an AO22 scan mux) from its global route to GDS, then four ECO rounds, three judged by the whole sign-off (first: SIGNOFF FAIL on slack, clocks and crossings; third: SIGNOFF FAIL on setup, 27 passed; fourth: SIGNOFF FAIL on setup); release 1.2 not made | -6.2 (func, SS, third ECO), -14.1 (fourth) | -14.6 (third) | +5.0 (third ECO) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r13](r13_release.rst) |
