@@ -72,7 +72,9 @@ Three causes, each read off the reports:
 
 Every other check passed, electrical among them (the two split nets), and so
 did the own checks that ran after it (floorplan, SLVT share, scan shift of all
-16 chains on the ECO netlist, each with its spoiled twin failing). The views
+16 chains on the ECO netlist, four-state reset, each with its spoiled twin
+failing); the congestion check failed as trial b's count had read (M2 6.88%,
+M3 5.35%, M4 0.75%, M5 0.96%, no overflow). The views
 stopped: ``scan_in`` reaches no timing check in the functional mode behind its
 mux, and ``scripts/liberty_view.tcl`` failed on its infinite slack
 (``liberty_view: scan_in[0] has no slack_max_rise, only 'INF'``).
