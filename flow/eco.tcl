@@ -231,7 +231,7 @@ source $::env(VCB_FLOW)/clock_fix.tcl
 set clock_slew_bound [expr {[info exists ::env(VCB_ECO_CLOCK_SLEW)] ? $::env(VCB_ECO_CLOCK_SLEW) : 60}]
 set sink_buffers 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  if {![vcb_is_flop $inst]} {
     continue
   }
   set pin [get_pins -quiet "[$inst getName]/CLK"]
