@@ -312,11 +312,115 @@ dict for {clock entries} [vcb_port_arrivals] {
   }
 }
 
-# setup and hold only where the routed parasitics show a miss: the base layout meets both, and each repair here is
-# more cells for the router to fit among the fixed wires
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+# Setup, only where the parasitics show a miss: the base layout meets it, and each repair here is more cells for the
+# router to fit among the fixed wires. The nets that the steps above change carry no parasitics until they are routed,
+# so a miss that a new clock buffer causes shows only when the stage runs again on its own routed and extracted output
+# (the second pass, flow/flow.mk): in run r13's fourth round the halfway BUFx12 made lane_ab's edge 50 ps later and
+# the sign-off read -14.1 ps on its launch paths, which this stage had judged met. On that output OpenROAD's setup
+# repair stopped with an error (RSZ-0074: no tree from the global routes of lane_ab's own net, rerouted by the first
+# pass), and its moves judge the nets they change by estimates. So each endpoint that misses setup has the buffer or
+# inverter with the slowest output edge on its worst path sized up, keeping kind and threshold flavour: the smallest
+# cell that brings the endpoint to VCB_ECO_SETUP_TARGET ps (5), else the one that gives it the most. The driven net
+# keeps its routed parasitics, so the figure is the route's. On r13's fourth round every miss ran through one BUFx5
+# (place4533, 59 loads, 51 fF, 108 ps of slew at SS): as a BUFx8 the worst path read -4.1 ps, as a BUFx12f +8.8 ps.
+set setup_target [expr {[info exists ::env(VCB_ECO_SETUP_TARGET)] ? $::env(VCB_ECO_SETUP_TARGET) : 5}]
+
+# the buffers or inverters that can stand in for a master: same kind, same flavour, not kept out, ordered by width
+proc eco_stronger_cells {master} {
+  if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind flavour]} {
+    return {}
+  }
+  set cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${kind}x\\d+f?_ASAP7_75t_${flavour}\$" $name] || [$candidate getWidth] <= [$master getWidth]} {
+        continue
+      }
+      set kept_out 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set kept_out 1
+        }
+      }
+      if {!$kept_out} {
+        lappend cells [list $name [$candidate getWidth]]
+      }
+    }
+  }
+  return [lmap cell [lsort -integer -index 1 $cells] {lindex $cell 0}]
 }
+
+set sized 0
+if {[sta::worst_slack -max] < 0} {
+  set setup_pins {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[lsearch -exact $setup_pins $pin] < 0} {
+      lappend setup_pins $pin
+    }
+  }
+  puts "eco: [llength $setup_pins] endpoints miss setup"
+  foreach pin $setup_pins {
+    set name [get_full_name $pin]
+    set slack [get_property $pin slack_max]
+    if {$slack >= 0} {
+      puts [format "eco: %s: setup slack %.1f ps after the sizing above" $name $slack]
+      continue
+    }
+    # the slowest output edge of a buffer or inverter on the endpoint's worst path
+    set worst_path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+    set driver ""
+    set driver_slew 0
+    foreach point [[$worst_path path] pins] {
+      if {[get_property $point direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $point]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![llength [eco_stronger_cells [$inst getMaster]]]} {
+        continue
+      }
+      set point_slew [get_property $point slew_max]
+      if {$point_slew > $driver_slew} {
+        set driver $inst
+        set sta_driver [get_cells -of_objects $point]
+        set driver_slew $point_slew
+      }
+    }
+    if {$driver eq ""} {
+      puts [format "eco: %s misses setup by %.1f ps with no buffer or inverter to size on its path: left to the\
+        sign-off" $name [expr {-$slack}]]
+      continue
+    }
+    set start_master [[$driver getMaster] getName]
+    set best $start_master
+    set best_slack $slack
+    foreach cell [eco_stronger_cells [$driver getMaster]] {
+      replace_cell $sta_driver $cell
+      set trial [get_property $pin slack_max]
+      if {$trial > $best_slack} {
+        set best $cell
+        set best_slack $trial
+      }
+      if {$trial >= $setup_target} {
+        set best $cell
+        set best_slack $trial
+        break
+      }
+    }
+    replace_cell $sta_driver $best
+    if {$best ne $start_master} {
+      incr sized
+    }
+    puts [format "eco: %s: setup slack %.1f ps; %s (%s, %.1f ps of slew) as %s: %.1f ps, worst hold now %s ps" \
+      $name $slack [$driver getName] $start_master $driver_slew $best $best_slack [eco_ps [sta::worst_slack -min]]]
+  }
+}
+puts "eco: $sized drivers sized up for setup"
 # Hold. OpenROAD's repair judges a new buffer's delay by wire-load models once nets have changed (EST-0027), and it
 # buffers the driver's net, which other paths share. In run r13's first ECO it mended a 0.04 ps hold miss (out_valid
 # from dig_tready, which the sign-off read at +7.0 ps before the ECO) with a BUFx2 on the dig_tready port net, 42 ps

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final eco ci-place check-floorplan check-floorplan-fails check-constraints \
+.PHONY: synth floorplan place cts grt route final eco eco-second ci-place check-floorplan check-floorplan-fails check-constraints \
   floorplan-size
 
 # stages, each from the database that the stage before saved
@@ -64,19 +64,32 @@ final: | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# ECO on the routed database (flow/eco.tcl), then the flow's final report and GDS for the eco variant
+# One pass of the ECO on a routed database (flow/eco.tcl): $(1) the variant read, $(2) the variant written, with the
+# flow's final report and its extraction, which the next pass reads.
+define eco_pass
+mkdir -p $(FLOW_WORK)/results/asap7/vcb/$(2)
+$(ORFS) FLOW_VARIANT=$(2) VCB_ECO_FROM=$(FLOW_WORK)/results/asap7/vcb/$(1) \
+  VCB_ECO_LOG=$(FLOW_WORK)/logs/asap7/vcb/$(2)/6_0_eco.log run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+cp $(FLOW_WORK)/results/asap7/vcb/$(1)/5_route.sdc $(FLOW_WORK)/results/asap7/vcb/$(2)/5_route.sdc
+cp $(FLOW_WORK)/results/asap7/vcb/$(1)/6_final.sdc $(FLOW_WORK)/results/asap7/vcb/$(2)/6_1_fill.sdc
+$(ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
+endef
+
+# The ECO stage runs twice: the nets that a pass adds have no parasitics until it has routed them, so the second pass
+# (eco1 to eco) judges the first pass's changes on their own extraction; then GDS for the eco variant.
 define eco_stage
-mkdir -p $(ECO_RESULTS)
-$(ORFS) FLOW_VARIANT=eco VCB_ECO_FROM=$(FLOW_RESULTS) VCB_ECO_LOG=$(FLOW_WORK)/logs/asap7/vcb/eco/6_0_eco.log \
-  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+$(call eco_pass,base,eco1)
+$(call eco_pass,eco1,eco)
 $(ORFS) FLOW_VARIANT=eco do-gds
 endef
 
 eco: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_stage)
+
+# the second pass alone, on an existing first pass
+eco-second: | $(FLOW_WORK)/results/asap7/vcb/eco1/6_final.odb
+	$(call eco_pass,eco1,eco)
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 $(ECO_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_stage)
