@@ -4,9 +4,9 @@ Integration notes
 The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Every
 copy is the same flat macro of 199.26 x 166.05 um with the same views. These
 notes give what the top-level owner needs beyond the interface document
-(Interface of vcb). Release 1.1 is the routed layout of run r10, the flow's
-route with the ECO stage, which the views describe. Its sign-off passes, and
-every figure below comes from run r10 unless it names another run. The figures that depend on the
+(Interface of vcb). Release 1.2 is the routed layout of run r14, the flow's
+route with the ECO stage's two passes, which the views describe. Its sign-off passes, and
+every figure below comes from run r14 unless it names another run. The figures that depend on the
 layout stand in one table under Figures.
 
 Views
@@ -61,27 +61,27 @@ at TT (0.70 V), the corner of the sign-off's power check.
 ============================================================= ==================== =======================
 figure                                                        value                run
 ============================================================= ==================== =======================
-mean ``core_clk`` insertion delay from the pin                308.4, 185.8         r10
-``core_clk`` insertion delay range in the views               211.8 to 419.7,      views of run r10,
-                                                              130.0 to 260.9       characterised
-``core_clk`` budget reference, early and late, with ``BUFx2`` 333.9 and 386.5,     r10
-                                                              190.2 and 218.4
-mean ``ring_clk`` insertion delay from the pin                159.6, 90.4          r10
+mean ``core_clk`` insertion delay from the pin                314.0, 189.3         r14
+``core_clk`` insertion delay range in the views               220.4 to 418.7,      r14
+                                                              130.0 to 252.4
+``core_clk`` budget reference, early and late, with ``BUFx2`` 337.9 and 389.9,     r14
+                                                              192.8 and 221.4
+mean ``ring_clk`` insertion delay from the pin                159.7, 90.5          r14
 time left for a ring link                                     3,334, 3,638         r08
-worst hold slack, LDE inputs                                  66.6, 12.1           r10
-worst hold slack, ``dig_tready``                              59.3, 14.9           r10
-worst hold slack, digest outputs                              56.9, 22.7           r10
-worst hold slack, ``lde_tready``                              166.1, 83.0          r10
-worst hold slack, ``done``                                    118.2, 62.5          r10
-worst hold slack, ring inputs, functional mode                44.8, 18.2           r10
-worst hold slack, ring inputs, shift mode                     31.4, 11.5           r10
-worst hold slack, ``scan_in``                                 7.9, 2.8             r10
-static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r10
+worst hold slack, LDE inputs                                  50.5, 10.5           r14
+worst hold slack, ``dig_tready``                              63.9, 15.9           r14
+worst hold slack, digest outputs                              67.5, 28.6           r14
+worst hold slack, ``lde_tready``                              149.2, 81.5          r14
+worst hold slack, ``done``                                    113.5, 60.8          r14
+worst hold slack, ring inputs, functional mode                34.2, 15.9           r14
+worst hold slack, ring inputs, shift mode                     124.8, 64.5          r14
+worst hold slack, ``scan_in``, shift mode                     21.8, 11.1           r14
+static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r14
                                                               1.14% (8.0 mV)
-power on the sustained workload, one copy                     65.5 mW, of which    r10
+power on the sustained workload, one copy                     66.4 mW, of which    r14
                                                               47.4 mW in the SRAMs
-power on the sustained workload, 32 copies                    2.10 W               r10
-scan chain lengths in flip-flops                              679 (chains 0 to 3), r10
+power on the sustained workload, 32 copies                    2.13 W               r14
+scan chain lengths in flip-flops                              679 (chains 0 to 3), r14
                                                               678 (chains 4 to 15)
 ============================================================= ==================== =======================
 
@@ -131,8 +131,8 @@ Clocks and resets
 ``core_clk`` (1.125 GHz) and ``ring_clk`` (250 MHz) are asynchronous. The port
 budgets count from the mean clock arrival at the block's registers, so the
 top-level tree must treat each copy's ``core_clk`` pin as a sink with the
-block's mean insertion delay from the pin (308.4 ps at SS and 185.8 ps at FF
-in run r10). The neighbour's registers are then clocked with the block's, and
+block's mean insertion delay from the pin (314.0 ps at SS and 189.3 ps at FF
+in run r14). The neighbour's registers are then clocked with the block's, and
 the budgets hold as the block's sign-off reads them.
 
 Both resets are asynchronous at the pin, active low, and are synchronized
@@ -160,13 +160,13 @@ routed net, pins and wire.
 condition                       SS                    FF
 =============================== ===================== =====================
 driver of the clock pins        ``BUFx2_ASAP7_75t_R`` ``BUFx2_ASAP7_75t_R``
-``core_clk`` slew at the pin    92.2 ps               41.4 ps
+``core_clk`` slew at the pin    89.2 ps               40.3 ps
 input slews                     6, 12, 25, 50 ps      3, 6, 12, 25 ps
-``BUFx2`` slew at the data pins 10.8 to 48.0 ps       5.1 to 21.7 ps
+``BUFx2`` slew at the data pins 10.7 to 46.6 ps       5.0 to 21.4 ps
 output loads                    1, 2, 4, 8 fF         1, 2, 4, 8 fF
 =============================== ===================== =====================
 
-The largest input slew covers ``dig_tready``, whose net carries 5.6 fF. The
+The largest input slew covers ``dig_tready``, whose net carries 5.4 fF. The
 constraint tables have no axis for the clock slew, so they hold for a clock
 pin whose slew is near the one in the table. Every figure counts from the arrival of
 the clock at the view's clock pin as a timer computes it from the driver and
@@ -186,22 +186,23 @@ The top times the views as follows:
   own wires.
 * ``test_mode`` and ``scan_en`` are held low. The views describe the
   functional mode, and the shift mode of every copy is timed flat with the
-  netlist, the SPEF and the shift SDC.
+  netlist, the SPEF and the shift SDC. In the functional mode ``scan_in``
+  reaches no timing check behind the scan muxes, so the views give its pins
+  no arcs.
 * The top applies its own clock uncertainty, since the views carry none.
 
 The reset pins, ``test_mode`` and ``scan_en`` carry capacitance only. The
 block's own constraints bound the reset wire from each pin to its
 synchronizer.
 
-Timed in this way with the hand-off SDC, the views of run r10, characterised,
-give the flat port slacks within 1.4 ps in every port group at SS and FF (run
-record Views of run r10, characterised).
+Timed in this way with the hand-off SDC, the views of run r14 give the flat
+port slacks within 1.5 ps in every port group at SS and FF (run record "r14:
+release 1.2, the scan-mux layout signed off", Own checks and views).
 
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block alone. The hold slacks under Figures are what each port group
 keeps at the block level. Of the functional ports the LDE inputs keep least,
-12.1 ps at FF. ``scan_in`` keeps 2.8 ps at FF, which lies within that
-difference.
+10.5 ps at FF. ``scan_in``, timed in the shift mode, keeps 11.1 ps at FF.
 
 Control ring
 ------------
@@ -230,7 +231,7 @@ net: 144 points on VDD and 133 on VSS (``signoff/power_sources.toml``, written
 by ``make power-sources``).
 
 The static drop limit of 3% per rail covers the block and the chip grid
-together, since their drops add. With the block's own drop in run r10, as
+together, since their drops add. With the block's own drop in run r14, as
 given under Figures, the chip grid may drop 2.09% (14.6 mV) on VDD and 1.86%
 (13.0 mV) on VSS up to the block's M7 pins, at the M8 pitch above.
 
@@ -245,7 +246,8 @@ with ``test_mode`` and ``scan_en`` high. ``test_mode`` clocks the ring domain
 from ``core_clk``, and ``scan_en`` selects the scan inputs, opens every clock
 gate and disables the memories. Both are held low in functional operation.
 The chains shift at 100 MHz, and the shift constraints give every port half
-of the 10 ns cycle. The scan flip-flops have an inverting output, so a chain
+of the 10 ns cycle. Each flip-flop takes its scan input through a scan mux
+of its own. The flip-flops have an inverting output, so a chain
 of odd length inverts the shifted data. The reset synchronizers are outside
 the chains.
 
@@ -262,12 +264,12 @@ through an SRAM.
 Open items
 ----------
 
-These misses of run r10 stay open.
+These misses of run r14 stay open.
 
 ======================================== ================================================
 item                                     figure
 ======================================== ================================================
-global-route congestion                  9.31% of M2 and 5.45% of M3 gcells above 90%,
-                                         limit 2%, after six attempts
+global-route congestion                  6.88% of M2 and 5.35% of M3 gcells above 90%,
+                                         limit 2%, after twelve attempts
 DRC                                      run on 68 of the die's 340 windows only
 ======================================== ================================================

@@ -160,7 +160,9 @@ same setup miss; hold, clocks and crossings passed::
     PASS  crossings    9 of 9 items passed, 322 s
     FAIL  slack        41 of 42 items passed, 355 s
         fail setup/func/SS: -0.014121 ns (at least 0), g_engine[1].u_engine/g_lane[1].lane_ab$_DFF_P_/QN to g_engine[1].u_engine/row_b[2][22]$_DFF_P_/D; 12 of 11752 endpoints miss, by 0.07176 ns in all
-    PASS  clocks       13 of 13 items passed, 630 s The cause common to rounds three and
+    PASS  clocks       13 of 13 items passed, 630 s
+
+The cause common to rounds three and
 four: ``lane_ab``'s paths into ``row_b`` meet setup only with the early edge
 that the long wire from ``clkbuf_2_3_0`` gives it (397 ps at SS, about 45 ps
 before the leaf registers), and that same wire breaks the sign-off's

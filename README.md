@@ -6,31 +6,40 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![vcb as routed in run r10: SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r10_layout.png)
+![vcb as routed in run r14: SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r14_layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the layout of run r10 (`runs/r10_release.rst`): one `make
-signoff SIGNOFF_ARGS=--record` in a clean checkout, with the locked limits
-beside it, which built the flow to GDS (commit bc6a8ac), ran the ECO stage on
-the routed layout and judged it (commit c3d4ac4, which changed no input of
-the flow to GDS). The sign-off reads SIGNOFF PASS (28 passed), and the
+Release 1.2 is the layout of run r14 (`runs/r14_release.rst`): every
+`DFFHQN` keeps its cell behind an `AO22x1` scan mux of its own, where release
+1.1 used `SDFHx1`, whose M2 shapes crowded the rows (runs r06 and r11). It was
+built to GDS at commit 38cd77b (run r13), given the ECO stage's first pass at
+commit 5a26bf7 (r13's fourth round) and its second pass, the sign-off and the
+release bars at commit c07e6a6 (run r14), all in one clean checkout with the
+locked limits beside it; no input of the flow to GDS changed after 38cd77b.
+`make signoff SIGNOFF_ARGS=--record` read SIGNOFF PASS (28 passed), and the
 release bars (`signoff run signoff/vcb.toml --release`), run once on the
-same layout, read SIGNOFF PASS (29 passed).
-Setup meets timing by 17.4 ps and hold by 2.8 ps in both modes at SS, TT and
-FF; the ECO stage split the one net that release 1.0 (run r08) left over the
-slew limit (322 ps at FF), whose far loads now read 55 ps. The project's
-own checks pass except the global-route congestion target, missed after
-twelve attempts (runs r02 to r13), which stands in `signoff/pending`.
+same layout, read SIGNOFF PASS (29 passed). Setup meets timing by 3.1 ps and
+hold by 0.85 ps in both modes at SS, TT and FF. The ECO stage's second pass
+judged the first pass's clock buffer by its own extraction and sized up the
+one buffer through which the launch paths of the delayed register ran. M2
+falls from 9.31% to 6.88% of gcells above 90% usage and M3 from 5.45% to
+5.35%, against 2%: the project's own checks pass except that global-route
+target, missed after twelve attempts (runs r02 to r13), which stands in
+`signoff/pending`.
 
-The Liberty views of release 1.1 were written again after its run, from the
-same layout and extraction, by characterising the block's own flat timing
-(`runs/views_characterised.rst`): an early and a late view at each of SS and
-FF, with the block's derates and the clock pin's driver. `make check-views`
-holds them within 1.4 ps of the flat timing at every port group, against a
-tolerance of 5 ps; the views of run r10's own `make signoff` were up to
-137.1 ps optimistic. The layout, the stream, the abstract and the SDC did not
-change.
+The hand-off views of release 1.2 were written by the same run from its
+layout and the sign-off's extraction: an early and a late Liberty view at each
+of SS and FF, characterised from the block's own flat timing with the block's
+derates and the clock pin's driver. `make check-views` holds them within
+1.5 ps of the flat timing at every port group, against a tolerance of 5 ps,
+and finds the abstract and the hand-off SDCs matching the layout and the
+sign-off's port checks. `scan_in` reaches no timing check in the functional
+mode behind its scan mux, so it is a pin without arcs in the views; the
+comparison accepts that only where flat timing has no path either.
+
+Release 1.1 (run r10, `runs/r10_release.rst`, `SDFHx1`, setup +17.4 ps,
+hold +2.8 ps, SIGNOFF PASS) is rebuilt from its commit c3d4ac4.
 
 To rebuild the release from a clean checkout, with the locked limits in
 place for `signoff lock`:
@@ -55,28 +64,29 @@ locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are from run r10 (`runs/r10_release.rst`) unless marked. Run r10
-was built to GDS at commit bc6a8ac and given the ECO stage and the sign-off at
-commit c3d4ac4, in one clean checkout; its RTL is that of
-commit 0ecd66f, which is also the RTL of every bench figure here.
+Figures are from run r14 (`runs/r14_release.rst`) unless marked. Run r14's
+layout was built to GDS at commit 38cd77b (run r13) and given the ECO
+stage's two passes and the sign-off at commits 5a26bf7 and c07e6a6, which
+changed no input of the flow to GDS, in one clean checkout; its RTL is that
+of commit 0ecd66f, which is also the RTL of every bench figure here.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| core_clk setup, both modes, SS/TT/FF | no negative slack | +17.4 ps (func, SS) | met |
-| hold, both modes, SS/TT/FF | no negative slack | +2.8 ps (shift, FF), +7.9 ps (func, SS) | met |
-| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 34.5 ps (limit 44.4); slew 32.6 ps | met |
-| electrical | Liberty's slew and capacitance | worst net slew 298 ps at SS, 290 ps at FF (limit 320); 322 ps at FF in run r08, before the ECO | met |
+| core_clk setup, both modes, SS/TT/FF | no negative slack | +3.1 ps (func, SS) | met |
+| hold, both modes, SS/TT/FF | no negative slack | +0.85 ps (shift, FF, the scan input of the register whose clock the ECO stage delayed), +7.1 ps (func, FF), +28.8 ps (func, SS) | met |
+| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 35.7 ps (limit 44.4); slew 35.5 ps | met |
+| electrical | Liberty's slew and capacitance | worst net slew 301.3 ps at SS, 301.5 ps at FF (limit 320) | met |
 | cells at synthesis | about 50,000 | 46,301 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
-| outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 45.6% placed | met |
-| SLVT share | at most 28% of cells | 21.6% of 53,816 cells (final layout) | met |
-| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 9.31%, M3 5.45%, M4 1.01%, M5 0.60%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target; scan-mux layout (r13) M2 6.88%, M3 5.35%, not signed off | missed after twelve attempts, pending |
+| outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 47.6% placed | met |
+| SLVT share | at most 28% of cells | 18.6% of 62,650 cells (final layout) | met |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 6.88%, M3 5.35%, M4 0.75%, M5 0.96%; release 1.1 (r10) M2 9.31%, M3 5.45%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after twelve attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
 | static IR drop | at most 3% per rail | 1.14% (8.0 mV), fed at the assumed M8 crossings | met |
-| power | on the workload at the signed-off period | 65.5 mW at TT, 47.4 mW of it the macros' stated power | measured |
+| power | on the workload at the signed-off period | 66.4 mW at TT, 47.4 mW of it the macros' stated power | measured |
 | DRC, LVS | sign-off decks | 0 violations on 68 of 340 windows; LVS by tracing metal to pins | met as far as run |
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
@@ -128,31 +138,33 @@ changes no output of the block; the tree_stage unit bench asserts the
 memory's read rule at its wrapper's pins and fails on that mutation.
 
 `make signoff` builds the flow's routed layout (the `base` variant), runs the
-ECO stage (`flow/eco.tcl`) on it into the `eco` variant and judges that, then
-runs the own checks, writes the hand-off views and compares them. The ECO
-stage reads the routed extraction, splits by place the loads of each net
-whose slew comes within 5% of the limit, giving each group away from the
-driver a buffer of its own, repairs setup and hold only where they fail, and
-reroutes what changed; a pin that the router finds without an access point
-has its own net rerouted too. On the layout of r08 and r10 it split one net
-and routed clean in one round (`runs/r09_eco.rst`).
+ECO stage (`flow/eco.tcl`) on it twice, into `eco1` and then into the `eco`
+variant, and judges that, then runs the own checks, writes the hand-off views
+and compares them. Each pass of the stage reads the routed extraction of the
+layout it starts from, splits by place the loads of each net whose slew comes
+within 5% of the limit, buffers a register clock pin whose slew is over 60 ps,
+sizes up the slowest buffer or inverter on the worst path of each setup miss,
+gives each hold miss buffers at its own pin, and reroutes what changed; a pin
+that the router finds without an access point has its own net rerouted too.
+The second pass exists because the nets a pass adds carry no parasitics
+until they are routed: on run r13's layout the first pass's clock buffer cost
+14.1 ps of setup that only the second pass, reading its extraction, could
+see and mend (`runs/r14_release.rst`). On the layout of r08 and r10 the stage
+split one net and routed clean in one round (`runs/r09_eco.rst`).
 
 The global-route target is missed. Its cause is counted in
 `runs/r06_congestion.rst` and `runs/r11_scan_trials.rst`: four crowded M2
-gcells in five lie over scan flops, whose own M2 shapes leave one to six
+gcells in five lay over scan flops, whose own M2 shapes leave one to six
 tracks for wires. The scan flop with the least M2 (`SDFHx4`) halved that and
 took M2 to 7.06%, but placed at 48.5% utilization, outside the floorplan
-target, and a flop with a scan mux of its own stayed within it but lost
-12.6 ps of setup at global route; neither is in the flow. Run r12 took the
-`SDFHx4` layout through the ECO stage and the sign-off, which failed hold by
-13.8 ps at one scan input (`runs/r12_sdfhx4.rst`). Run r13 took the scan-mux layout
-(M2 6.88%, M3 5.35%, within the utilization target) through four rounds of
-the ECO stage: the third round's sign-off failed setup by 6.2 ps with 27
-checks passed, and the fourth's failed it by 14.1 ps, both
-at one register whose early clock edge comes from a long wire that also
-breaks the clock-pin slew limit (`runs/r13_release.rst`). Release 1.2 was
-not made, and the flow on main stays that of release 1.1. M3 follows the
-buses that the floorplan makes vertical while M5 stays near 1%.
+target, and its sign-off failed hold by 13.8 ps at one scan input (run r12,
+`runs/r12_sdfhx4.rst`). A flop with a scan mux of its own stays within the
+target (47.6%) and takes M2 to 6.88% and M3 to 5.35%; run r13 took it through
+four rounds of the ECO stage without a pass, and run r14's second pass signed
+it off as release 1.2. On M2, 9.3% of the gcells over flops and muxes and
+5.0% of the others stay crowded (trial b's count in run r11), so what is left
+is spread over the core, and M3 follows the buses that the floorplan makes
+vertical while M5 stays near 1%.
 
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
 none), the SRAMs' insides (black boxes taken as their LEF pins), and the

@@ -48,7 +48,7 @@ synthesized netlist.
 
 | quantity | area |
 | --- | --- |
-| standard cells, with SDFH in place of every DFFHQN | 7,455 um2 |
+| standard cells at RTL freeze, with SDFH in place of every DFFHQN | 7,455 um2 |
 | eight `fakeram_256x64` and one `fakeram7_64x256` | 7,174 um2 |
 | taps and end caps (estimate) | 174 um2 |
 | core at 46% | 32,303 um2 |
@@ -95,15 +95,18 @@ across its M4 supply rails. The M6 to M7 vias use a 0.078 um cut pitch, because 
 
 ## Scan
 
-`flow/scan_swap.tcl` runs after the floorplan and rebuilds every `DFFHQNx1` to `x3` as `SDFHx1` to `x3` under its
-own name, with SE on `scan_en`. SDFHx4, whose M2 blocks two tracks of the row where SDFHx1 blocks five, halved the
-M2 crowding over flops but raised the placed utilization to 48.5%, outside the floorplan target, and is not used
-(run r11). The reset synchronizers (`DFFASRHQNx1`) keep their cells and stay off the chains.
+`flow/scan_swap.tcl` runs after the floorplan. Every `DFFHQNx1` to `x3` keeps its cell and gets a scan mux of its
+own in front of D, an `AO22x1` named after the flop (`<flop>_scan_mux`): A1 the functional data and A2 the complement
+of `scan_en` (one `INVx2`, `scan_en_inverter`, whose net the flow buffers), B1 the scan input and B2 `scan_en`.
+`DFFHQN` has no M2 pin and three M2 obstructions and the `AO22` has M1 pins only, where `SDFHx1`, the scan cell of
+releases 1.0 and 1.1, blocks five of the row's M2 tracks over a third of its width or more (run r11, trial b).
+`SDFHx4`, which blocks two, placed at 48.5% utilization, outside the floorplan target, and is not used (runs r11 and
+r12). The reset synchronizers (`DFFASRHQNx1`) keep their cells and stay off the chains.
 `flow/scan_stitch.tcl` runs after global placement and stitches 16 chains by location. The chains take strips of
 equal count from west to east, each climbing one half of its strip and coming down the other, so both ends lie at
 the south edge near the scan pins. Within each half the flops of one clock net are stitched in a row, because a link
-between two branches of the tree sees their skew and needs hold buffers. `scan_in[i]` feeds the first SI and
-`scan_out[i]` is driven from the last QN, each through a port buffer, in place of the RTL's tie-low. SDFH has QN
+between two branches of the tree sees their skew and needs hold buffers. `scan_in[i]` feeds the first mux's B1 and
+`scan_out[i]` is driven from the last QN, each through a port buffer, in place of the RTL's tie-low. `DFFHQN` has QN
 only, so every stage inverts. Both ends of a chain are core_clk flops, because the scan ports are timed on core_clk
 and a ring register behind the test clock mux would turn the port path into a clock crossing. No chain ends on a
 flop whose output feeds one flip-flop alone, which keeps chain ends off synchronizer first stages.
@@ -131,8 +134,11 @@ check gives each gate output a clock of its own there, since sign-off times thos
 
 ## ECO
 
-`make eco` (`flow/eco.tcl`, run by the flow's `run` target so that the platform's settings load) takes the routed
-`base` database and its extraction into the `eco` variant, which `make signoff` judges by default. It splits by place
+`make eco` (`flow/eco.tcl`, run by the flow's `run` target so that the platform's settings load) runs the stage
+twice: from the routed `base` database and its extraction into the `eco1` variant, then, after the flow's final
+report has extracted `eco1`, from there into the `eco` variant, which `make signoff` judges by default (`make
+eco-second` runs the second pass alone). The nets that a pass adds have no parasitics until it has routed them, so
+only the second pass judges the first one's changes by their own extraction. Each pass splits by place
 the loads of every net whose routed slew comes within 5% of Liberty's 320 ps (`VCB_ECO_SLEW_MARGIN`), into groups of
 at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre;
 gives each port register whose clock arrives more than 4% of the period before the mean (`VCB_ECO_SKEW_SHARE`) one
@@ -140,8 +146,10 @@ gives each port register whose clock arrives more than 4% of the period before t
 `BUFx2` on each of that register's data inputs, so that the paths into it keep their hold and setup in every mode;
 gives each register whose clock pin reads more than 60 ps of slew at the slow corner (`VCB_ECO_CLOCK_SLEW`) a
 `BUFx12` halfway between its net's driver and the register (in run r13 this mended the slew but delayed the edge of
-`lane_ab`, whose launch paths then missed setup by 14.1 ps, which the stage does not repair); repairs setup only where the routed parasitics show a
-miss; gives each endpoint that misses hold one `BUFx2` at its own pin for each 8 ps below 5 ps
+`lane_ab`, whose launch paths then missed setup by 14.1 ps); where setup misses, sizes up the buffer or inverter with
+the slowest output edge on each failing endpoint's worst path, within its kind and threshold flavour, to the smallest
+cell that leaves the endpoint 5 ps (`VCB_ECO_SETUP_TARGET`), in place of OpenROAD's setup repair, which stopped with
+an error on a net that the first pass had rerouted (RSZ-0074, run r14); gives each endpoint that misses hold one `BUFx2` at its own pin for each 8 ps below 5 ps
 (`VCB_ECO_HOLD_STEP`, `VCB_ECO_HOLD_TARGET`) where the pin keeps 30 ps of setup for each, in place of OpenROAD's hold
 repair, which buffered a shared net (run r13); legalizes the new cells with all others locked;
 reroutes the nets whose pins changed and the local nets of their neighbours; and, for a pin that the router reports
