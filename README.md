@@ -47,7 +47,7 @@ place for `signoff lock`:
     make signoff SIGNOFF_ARGS=--record
 
 `make signoff` builds the flow to GDS (`base`), runs the ECO stage on it
-(`eco`, the judged layout), the sign-off, the project's own checks, the
+twice (`eco1`, then `eco`, the judged layout), the sign-off, the project's own checks, the
 hand-off views and their comparison; `build/views` then holds the GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and hand-off SDCs that
 `doc/integration.rst` describes. `make signoff VARIANT=base` judges the
@@ -58,7 +58,8 @@ flow's route without the ECO.
 The RTL is frozen as of run r05: `ENGINES` = 3, 46,301 cells at synthesis
 (46,292 by the sign-off's count, 43,398 logic cells), outline 199.26 x 166.05
 um (33,087 um2), which gives 45.6% utilization at placement and 48.2% with
-the tree, repair and ECO buffers (run r10). From here on an RTL change needs a
+the tree, repair and ECO buffers with `SDFHx1` (run r10), and 47.6% and 49.7%
+with the scan muxes of release 1.2 (run r14). From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
