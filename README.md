@@ -168,8 +168,10 @@ is spread over the core, and M3 follows the buses that the floorplan makes
 vertical while M5 stays near 1%.
 
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
-none), the SRAMs' insides (black boxes taken as their LEF pins), and the
-shift mode's crossings (that mode only shifts and was not searched).
+none), and the SRAMs' insides (black boxes taken as their LEF pins). The
+sign-off's crossing search, which covered the functional mode only for
+release 1.1 (run r10), covered the shift mode too for release 1.2 (run r14):
+no crossing unlisted and no register clocked outside the SDC's clocks.
 
 Not fully checked: the sign-off's comparison of the synthesized netlist with
 the RTL proves 34,008 of its 34,024 compare points and rests the other 16
