@@ -181,9 +181,9 @@ Weaknesses found and not mended
 -------------------------------
 
 * Hold at ``lane_ab``'s scan input is 0.85 ps at FF in the shift mode.
-* The first pass was not rerun for this record; a rebuild from an empty build
-  folder runs both passes, and at a fixed thread count the first should
-  repeat r13's fourth round, which this run did not show.
+* The first pass was not rerun for this record. Run r15 ran both passes from
+  the route in a fresh clone and got r13's fourth round and this run's
+  layout line for line (``runs/r15_repeat.rst``).
 * The second pass routes in full detail again (32 minutes) for 51 nets.
 * The sizing step takes one stage per endpoint and only buffers and
   inverters; a miss with none on its path is left to the sign-off.

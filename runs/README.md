@@ -30,7 +30,9 @@ release-1.2 branch (0ff88ea applies 38cd77b to main; the rounds at 0ff88ea to
 no input of the flow to GDS). r14 continues the same checkout: the ECO
 stage's second pass, the sign-off and the release bars at c07e6a6 on the
 release-1.2 branch, with r13's fourth-round database as the first pass; no
-input of the flow to GDS changed.
+input of the flow to GDS changed. r15 is one ``make signoff`` in a fresh
+clone of main at 3122a2f whose build folder held only r13's ``base``
+variant: both ECO passes, the sign-off, own checks and views.
 r05 was built in a clean
 checkout, each stage from the commit current when it started: placement from
 caca283, clock tree and routing from 2a3bc5b, sign-off from 5f5868c; no input
@@ -52,3 +54,4 @@ of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 | r12 | trial r11a (SDFHx4) from its global route to GDS, ECO stage and whole sign-off (SIGNOFF FAIL: hold at scan_in[4] after the ECO stage delayed an early port register's clock; the first sign-off failed port skew, 58.2 ps) | +7.1 (func, SS) | 0 | -13.8 (shift, SS) | 0; M2 7.1%, M3 4.8% above 90% | 0 on 68 of 340 windows | 9,509 | [r12](r12_sdfhx4.rst) |
 | r13 | trial r11b (DFFHQN with an AO22 scan mux) from its global route to GDS, then four ECO rounds, three judged by the whole sign-off (first: SIGNOFF FAIL on slack, clocks and crossings; third: SIGNOFF FAIL on setup, 27 passed; fourth: SIGNOFF FAIL on setup); release 1.2 not made | -6.2 (func, SS, third ECO), -14.1 (fourth) | -14.6 (third) | +5.0 (third ECO) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r13](r13_release.rst) |
 | r14 | release 1.2: the ECO stage's second pass on r13's fourth round (one buffer sized up), whole sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS), own checks and views | +3.1 (func, SS) | 0 | +0.85 (shift, FF) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r14](r14_release.rst) |
+| r15 | release 1.2 repeated from r13's route in a fresh clone: both ECO passes (layout equal to r14's line for line), whole sign-off (SIGNOFF PASS, figures equal to r14's), own checks and views | +3.1 (func, SS) | 0 | +0.85 (shift, FF) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r15](r15_repeat.rst) |
