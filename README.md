@@ -17,13 +17,10 @@ built to GDS at commit 38cd77b (run r13), given the ECO stage's first pass at
 commit 5a26bf7 (r13's fourth round) and its second pass, the sign-off and the
 release bars at commit c07e6a6 (run r14), all in one clean checkout with the
 locked limits beside it; no input of the flow to GDS changed after 38cd77b.
-Run r15 (`runs/r15_repeat.rst`) repeated both ECO passes and the whole `make
-signoff` from that route in a fresh clone of main (commit 3122a2f): the
-layout came out the same line for line, and the sign-off read SIGNOFF PASS
-with the same recorded figures.
-`make signoff SIGNOFF_ARGS=--record` read SIGNOFF PASS (28 passed), and the
+Its `make signoff SIGNOFF_ARGS=--record` read SIGNOFF PASS (28 passed), and the
 release bars (`signoff run signoff/vcb.toml --release`), run once on the
-same layout, read SIGNOFF PASS (29 passed). Setup meets timing by 3.1 ps and
+same layout, read SIGNOFF PASS (29 passed). Run r15 (`runs/r15_repeat.rst`) repeated both ECO passes and the whole `make signoff` from that route in a fresh clone of main (commit 3122a2f): the layout came out the same line for line, and the sign-off read SIGNOFF PASS with the same recorded figures.
+Setup meets timing by 3.1 ps and
 hold by 0.85 ps in both modes at SS, TT and FF. The ECO stage's second pass
 judged the first pass's clock buffer by its own extraction and sized up the
 one buffer through which the launch paths of the delayed register ran. M2
