@@ -58,7 +58,7 @@ Changes (commit c07e6a6)
 
 The first pass of this run is therefore r13's fourth-round database, moved
 in the build folder from the ``eco`` variant to ``eco1``; it was not run
-again. The second pass (``make eco-second``, 8 threads)::
+again here (run r15 ran it again and got the same database). The second pass (``make eco-second``, 8 threads)::
 
     eco: 12 endpoints miss setup
     eco: g_engine[1].u_engine/row_b[2][22]$_DFF_P_/D: setup slack -14.1 ps; g_engine\[1\].u_engine/g_lane\[1\].u_add_step/place4533 (BUFx5_ASAP7_75t_L, 142.7 ps of slew) as BUFx12f_ASAP7_75t_L: 8.8 ps, worst hold now 0.3 ps
