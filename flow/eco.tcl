@@ -411,8 +411,6 @@ if {[sta::worst_slack -max] < 0} {
         set best_slack $trial
       }
       if {$trial >= $setup_target} {
-        set best $cell
-        set best_slack $trial
         break
       }
     }

@@ -75,12 +75,17 @@ cp $(FLOW_WORK)/results/asap7/vcb/$(1)/6_final.sdc $(FLOW_WORK)/results/asap7/vc
 $(ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
 endef
 
-# The ECO stage runs twice: the nets that a pass adds have no parasitics until it has routed them, so the second pass
-# (eco1 to eco) judges the first pass's changes on their own extraction; then GDS for the eco variant.
-define eco_stage
-$(call eco_pass,base,eco1)
+# the second pass (eco1 to eco), then GDS for the eco variant
+define eco_second
 $(call eco_pass,eco1,eco)
 $(ORFS) FLOW_VARIANT=eco do-gds
+endef
+
+# The ECO stage runs twice: the nets that a pass adds have no parasitics until it has routed them, so the second pass
+# judges the first pass's changes on their own extraction.
+define eco_stage
+$(call eco_pass,base,eco1)
+$(eco_second)
 endef
 
 eco: | $(FLOW_RESULTS)/6_final.odb
@@ -88,8 +93,7 @@ eco: | $(FLOW_RESULTS)/6_final.odb
 
 # the second pass alone, on an existing first pass
 eco-second: | $(FLOW_WORK)/results/asap7/vcb/eco1/6_final.odb
-	$(call eco_pass,eco1,eco)
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(eco_second)
 
 $(ECO_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_stage)
