@@ -27,6 +27,16 @@ module ctrl_regs
   logic        start_ignored;
   logic        tlast_seen;
   logic [16:0] count_sum;
+  logic        status_rst;
+
+  // rst rises as core_rst_n falls, at any time within a cycle, so a register
+  // that took it straight could keep some bits and clear others at that edge,
+  // and a snapshot capture in the next cycle would pass the mixed word on: the
+  // status registers clear from a copy registered on clk, one register whose
+  // single value every bit sees
+  always_ff @(posedge clk) begin
+    status_rst <= rst;
+  end
 
   // start decision
   assign legal = (start_height >= 5'(HEIGHT_MIN)) && (start_height <= 5'(HEIGHT_MAX));
@@ -50,7 +60,7 @@ module ctrl_regs
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (status_rst) begin
       busy <= 1'b0;
     end else if (batch_start) begin
       busy <= 1'b1;
@@ -60,7 +70,7 @@ module ctrl_regs
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (status_rst || clear) begin
       done_bit <= 1'b0;
     end else if (root_taken) begin
       done_bit <= 1'b1;
@@ -69,7 +79,7 @@ module ctrl_regs
 
   // sticky bits
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (status_rst || clear) begin
       element_error <= 1'b0;
     end else if (element_errors != 2'd0) begin
       element_error <= 1'b1;
@@ -77,7 +87,7 @@ module ctrl_regs
   end
 
   always_ff @(posedge clk) begin
-    if (rst || accept) begin
+    if (status_rst || accept) begin
       height_error <= 1'b0;
     end else if (refuse) begin
       height_error <= 1'b1;
@@ -85,7 +95,7 @@ module ctrl_regs
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (status_rst || clear) begin
       start_ignored <= 1'b0;
     end else if (ignore) begin
       start_ignored <= 1'b1;
@@ -93,7 +103,7 @@ module ctrl_regs
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (status_rst || clear) begin
       tlast_seen <= 1'b0;
     end else if (tlast_error) begin
       tlast_seen <= 1'b1;
@@ -104,7 +114,7 @@ module ctrl_regs
   assign count_sum = {1'b0, error_count} + {15'd0, element_errors};
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (status_rst || clear) begin
       error_count <= '0;
     end else if (count_sum[16]) begin
       error_count <= '1;

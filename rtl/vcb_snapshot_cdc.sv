@@ -21,6 +21,7 @@ module vcb_snapshot_cdc (
   logic        clk_snapshot;
   logic [5:0]  held_status;
   logic [15:0] held_count;
+  logic        held_rst;
 
   // ring side, requesting without pause
   assign request_rise = ~request & ~acknowledge_seen;
@@ -75,9 +76,17 @@ module vcb_snapshot_cdc (
     .gated_clk(clk_held)
   );
 
-  // a capture in core reset takes the cleared status, from the cycle the pin falls
+  // core_rst rises as the pin falls, at any time within a cycle, and the held
+  // registers are clocked only at a capture, so they clear from a copy
+  // registered on core_clk: every bit of one capture sees the same reset, a
+  // capture at the first or second core_clk edge after the pin fell takes the
+  // status from before the reset whole, and one from the third edge on is cleared
+  always_ff @(posedge core_clk) begin
+    held_rst <= core_rst;
+  end
+
   always_ff @(posedge clk_held) begin
-    if (core_rst) begin
+    if (held_rst) begin
       held_status <= '0;
       held_count <= '0;
     end else begin
