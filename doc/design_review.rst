@@ -72,7 +72,7 @@ First review
      - Bypass the FIFO when empty, read the left child in the right child's
        last step. The issue spacing of the second review replaces the write
        buffer.
-     - latency checks of doc/interface.rst in ``test=workload``,
+     - latency checks of Interface of vcb in ``test=workload``,
        ``test=smoke`` and ``test=errors``; tree unit bench
    * - DR-8
      - A 4,096-row batch with every element bad gives 65,536 errors and

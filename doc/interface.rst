@@ -163,10 +163,11 @@ Framing errors
 A valid word that is not part of a well-formed frame is a framing error: a
 command word followed by an idle cycle (a lone word), or any third or later
 consecutive valid word. In a run of three or more valid words the first two
-are taken as a frame. Such a word is never executed by any node. It is still
-forwarded, with its hop count decremented if it stood in a command's place,
-and every node that receives it sets its ``frame_error`` bit. The ring master
-sees the damaged frame return, or times out.
+are taken as a frame. Such a word is never executed by any node. A lone word
+is forwarded with its hop count decremented, and a third or later word
+unchanged. Every node that receives it sets its ``frame_error`` bit, at the
+idle cycle after a lone word or at the third word, so a read in any later
+frame shows it. The ring master sees the damaged frame return, or times out.
 
 After its own reset a node forwards nothing and executes nothing until it has
 seen one idle cycle on ``ring_in_valid``. A frame cut by a node's reset is
@@ -187,7 +188,8 @@ address name           access function
 3       ``ERRORS``     R      element error count of the batch (snapshot)
 ======= ============== ====== ============================================
 
-Bits not listed read 0 and ignore writes.
+Bits not listed read 0 and ignore writes. A write of ``STATUS`` clears
+``frame_error`` where bit 6 is 1 and changes nothing else.
 
 ``STATUS`` bits:
 
@@ -202,24 +204,29 @@ bit  name              meaning
 4    ``start_ignored`` a start arrived while busy and was ignored
 5    ``tlast_error``   ``lde_tlast`` broke the column rule in this batch
 6    ``frame_error``   this node received a framing error; write 1 to clear
-7    ``fresh``         the snapshot was taken after the last start took
-                       effect
+7    ``fresh``         the snapshot was requested after the last start's
+                       handshake had closed
 ==== ================= =====================================================
 
 Bits 0 to 5 and ``ERRORS`` live in the ``core_clk`` domain. The ring node
 holds a snapshot of all of them, taken in one ``core_clk`` cycle, and renews it
 continuously by a request and acknowledge handshake between the clocks. A
-read returns the snapshot held at that moment, so busy, done, the sticky bits
-and the error count in one read always come from the same ``core_clk`` cycle.
+read returns the snapshot held at that moment. The bits of one ``STATUS``
+read, and the count of one ``ERRORS`` read, each come from one ``core_clk``
+cycle. A later read never returns an older snapshot. Once a read shows done,
+``ERRORS`` holds the batch's final count until the next start or core reset.
 A snapshot is never older than 16 ``ring_clk`` cycles, except in the first 5
 ``ring_clk`` cycles after a ring reset ends, when a read may return the
 snapshot held before the reset.
 
-``fresh`` falls when ``CONTROL`` is written with start, and rises when a
-snapshot arrives that was taken after that start reached the core. After
-writing start the host reads ``STATUS`` until ``fresh`` is 1; before that, the
-status of the previous batch is still shown. ``fresh`` is 0 after a ring
-reset and rises with the first snapshot requested after the reset.
+``fresh`` falls when ``CONTROL`` is written with start, also when that start
+is dropped, and rises with the first snapshot requested after the pending bit
+has fallen. After writing start the host reads ``STATUS`` until ``fresh`` is
+1. While it is 0, a read can show the state from before or after the start.
+With ``core_rst_n`` high for at least 20 ``core_clk`` cycles, the pending bit
+falls within 8 ``ring_clk`` cycles of the cycle that takes the start's data
+word, and ``fresh`` rises within 20. ``fresh`` is 0 after a ring reset and
+rises with the first snapshot requested after the reset.
 
 Start
 ~~~~~
@@ -258,9 +265,10 @@ of at least 2^10 rows as ``cycles_per_row = 2 (t[N+M] - t[N]) / M``, where
 of ``ENGINES``, and both transfers lie after the second tile's leaves and
 before the last tile's.
 
-With ``dig_tready`` high and an engine free, a node's digest is valid on the
-digest port at most 83 cycles after its right child's digest first became
-valid there. At the top of the tree of every batch an engine is free when
+With ``dig_tready`` high, an engine free, and no other job issued from 3
+cycles before the right child's digest first became valid at the port until
+the node's own job, a node's digest is valid on the digest port at most 83
+cycles after its right child's digest first became valid there. At the top of the tree of every batch an engine is free when
 the right half of the tree completes, so this holds for the root and its
 right child. The root's left child is formed while the right half still
 occupies the engines and can wait for one. The first leaf digest of
@@ -272,7 +280,9 @@ Resets
 
 Each reset is asynchronous at its pin and released synchronously inside. Each
 must be held low for at least 4 cycles of its own clock, with that clock
-running. Held for this time, a reset clears everything in its domain that the
+running. A reset ends when its pin rises, and the logic behind it leaves reset
+at the third rising edge of its own clock after that. A ring node drops every
+word received before that edge and counts its idle cycle from that edge on. Held for this time, a reset clears everything in its domain that the
 table lists, from any state.
 
 =============== ===============================================================
@@ -295,17 +305,23 @@ reset           effect
 
 A reset of one domain alone leaves the other domain running:
 
-* After a core reset alone, every snapshot taken after ``core_rst_n`` fell
-  shows busy and done low and ``ERRORS`` 0. A start that the core had not
-  taken when ``core_rst_n`` fell is carried out once after the core reset
-  ends. A start that the core had taken is lost with the abandoned batch if
-  the ring node sees it acknowledged, and is otherwise carried out once more
-  after the reset. The core takes no start in the first 15 ``core_clk``
+* After a core reset alone, every snapshot captured from the third
+  ``core_clk`` rising edge after ``core_rst_n`` fell shows busy and done low
+  and ``ERRORS`` 0, and one captured at the first or second edge shows the
+  status from before the reset, whole. A start that the core had not taken
+  when ``core_rst_n`` fell is carried out once after the core reset ends. A
+  start that the core had taken is lost with the abandoned batch if the ring
+  node sees it acknowledged, and is otherwise carried out once more after the
+  reset. Only a core reset that falls less than one ``ring_clk`` cycle after
+  the core took a start can bring it back, and once ``CONTROL`` reads pending
+  0 it never comes back. The core takes no start in the first 15 ``core_clk``
   cycles after a core reset ends, because a core reset of minimum length is
   shorter than one ring cycle.
 * After a ring reset alone, the core goes on with its batch. With the core
   running, a start whose ``CONTROL`` write frame was complete before
   ``ring_rst_n`` fell is carried out; one whose frame the reset cut is lost.
+  With the core in reset, a ring reset loses every start that the core has
+  not taken, so after both resets the block is idle with ``HEIGHT`` at 7.
 
 In the first cycle after a core reset ends, ``lde_tready`` is low until a
 batch is started, and ``dig_tvalid`` is low. In the first cycle after a ring

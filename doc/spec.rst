@@ -9,7 +9,7 @@ level leaves on the digest port, because openings need them. The block is
 hardened as one flat ASAP7 macro named ``vcb``, and the prover carries 32
 copies, one behind each LDE pipeline.
 
-The behaviour at the ports and registers is given in doc/interface.rst. This
+The behaviour at the ports and registers is given in Interface of vcb. This
 document describes how the block is built, its clocks and floorplan, and how
 its main sizes and margins follow from the targets.
 
@@ -194,8 +194,9 @@ Latency
 
 A node's message is complete when its right child's digest is in the engine's
 result register (cycle C+82 of the child). The node job is loaded into a free
-engine in the cycle that follows at the latest, and its digest is at the port
-83 cycles after its load:
+engine in the cycle that follows at the latest, unless a job was issued just
+before it: the issue spacing then holds it for up to 3 more cycles. Its digest
+is at the port 83 cycles after its load:
 
 ================================== ==========
 step                               cycles
@@ -230,7 +231,7 @@ Control ring and clock crossings
 --------------------------------
 
 Each instance is one node of a ring on ``ring_clk``. Frames, hop counting and
-the register map are given in doc/interface.rst. The start request crosses to
+the register map are given in Interface of vcb (Control ring, Registers). The start request crosses to
 ``core_clk`` as a four-phase request with held data (the height copied at the
 write), acknowledged back. Status and the error count cross back together as
 one held snapshot, taken in one ``core_clk`` cycle on each snapshot request,
@@ -252,6 +253,11 @@ with asynchronous assertion and synchronous release, outside the scan chains,
 and drives synchronous resets elsewhere. ``lde_tready``, ``dig_tvalid``,
 ``done`` and ``ring_out_valid`` are gated by their domain's synchronized
 reset, so they fall in the cycle the reset pin falls.
+The control registers' status bits and count, and the snapshot's held copy,
+clear from the core reset registered once more on ``core_clk``. The
+synchronized reset rises at any time in a cycle, and these registers feed a
+capture that is not clocked again for many cycles, so each group must see one
+value of its reset at an edge.
 
 Scan and clock gating
 ---------------------
