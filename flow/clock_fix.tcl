@@ -33,12 +33,13 @@ proc vcb_buffer_pin {iterm x y name} {
   set made [insert_buffer -buffer_cell $::vcb_clock_buffer -load_pins [get_pins $pin_name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name "${name}_net"]
-  # the buffer may take the hierarchical prefix of the pin's instance
-  set buffer [$block findInst [get_full_name $made]]
-  if {$buffer eq "NULL"} {
+  # the buffer takes the hierarchical prefix of the pin's instance, which get_full_name gives without the
+  # escaped brackets that the database keeps (g_engine\[0\]), so the buffer is found as the pin's new driver
+  set driver [vcb_driver_iterm [$iterm getNet]]
+  if {$made eq "" || $driver eq "NULL" || ![string match "*$name" [[$driver getInst] getName]]} {
     error "insert_buffer made no $name"
   }
-  return $buffer
+  return [$driver getInst]
 }
 
 # SRAM clocks: each SRAM keeps the arrival of the tree net that it was given, through a buffer of its own that
