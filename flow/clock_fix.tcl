@@ -34,12 +34,16 @@ proc vcb_buffer_pin {iterm x y name} {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name "${name}_net"]
   # the buffer takes the hierarchical prefix of the pin's instance, which get_full_name gives without the
-  # escaped brackets that the database keeps (g_engine\[0\]), so the buffer is found as the pin's new driver
-  set driver [vcb_driver_iterm [$iterm getNet]]
-  if {$made eq "" || $driver eq "NULL" || ![string match "*$name" [[$driver getInst] getName]]} {
+  # escaped brackets that the database keeps (g_engine\[0\])
+  set full_name [get_full_name $made]
+  set buffer [$block findInst $full_name]
+  if {$buffer eq "NULL"} {
+    set buffer [$block findInst [string map {\[ \\\[ \] \\\]} $full_name]]
+  }
+  if {$buffer eq "NULL"} {
     error "insert_buffer made no $name"
   }
-  return [$driver getInst]
+  return $buffer
 }
 
 # SRAM clocks: each SRAM keeps the arrival of the tree net that it was given, through a buffer of its own that
