@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run signoff/vcb.toml -j $(SIGNOFF_THREADS) -D variant=$(VARIANT)
-UNIT_BENCHES = b2s_engine tree_stage front_end control
+UNIT_BENCHES = b2s_engine tree_stage front_end control reset_skew
 
 .PHONY: all test test-model test-units bench coverage mutants ci signoff own-checks check-vt check-vt-fails views \
   power-sources picture

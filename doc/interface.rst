@@ -307,8 +307,9 @@ A reset of one domain alone leaves the other domain running:
 
 * After a core reset alone, every snapshot captured from the third
   ``core_clk`` rising edge after ``core_rst_n`` fell shows busy and done low
-  and ``ERRORS`` 0, and one captured at the first or second edge shows the
-  status from before the reset, whole. A start that the core had not taken
+  and ``ERRORS`` 0. One captured at the first edge shows the status from
+  before the reset, whole, and one captured at the second edge shows either
+  that status or the cleared one. A start that the core had not taken
   when ``core_rst_n`` fell is carried out once after the core reset ends. A
   start that the core had taken is lost with the abandoned batch if the ring
   node sees it acknowledged, and is otherwise carried out once more after the

@@ -79,8 +79,8 @@ module vcb_snapshot_cdc (
   // core_rst rises as the pin falls, at any time within a cycle, and the held
   // registers are clocked only at a capture, so they clear from a copy
   // registered on core_clk: every bit of one capture sees the same reset, a
-  // capture at the first or second core_clk edge after the pin fell takes the
-  // status from before the reset whole, and one from the third edge on is cleared
+  // capture at the first core_clk edge after the pin fell takes the status from
+  // before the reset whole, one at the second that or zero, and later ones zero
   always_ff @(posedge core_clk) begin
     held_rst <= core_rst;
   end

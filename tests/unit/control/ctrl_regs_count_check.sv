@@ -31,15 +31,21 @@ module ctrl_regs_count_check (
     .done(done)
   );
 
+  logic        rst_valid = 1'b0;
   logic        past_valid = 1'b0;
+  logic        rst_registered;
   logic        past_clear;
   logic [15:0] past_count;
   logic [1:0]  past_errors;
   logic [16:0] expected;
 
+  // a reset clears the count at the second edge after rst rises and leaves it counting at the first, so the
+  // clear is taken from rst registered once here
   always_ff @(posedge clk) begin
-    past_valid <= 1'b1;
-    past_clear <= rst | (start_request & ~busy);
+    rst_valid <= 1'b1;
+    rst_registered <= rst;
+    past_valid <= rst_valid;
+    past_clear <= rst_registered | (start_request & ~busy);
     past_count <= error_count;
     past_errors <= element_errors;
   end

@@ -386,25 +386,62 @@ module tb_control;
     end
   end
 
-  // a snapshot taken after a core reset was asserted shows the cleared state
-  bit zero_expected;
+  // a snapshot captured from the third core_clk edge after core_rst_n fell shows the cleared state, one captured
+  // at the first edge the status from before the reset, whole, and one at the second either of the two
+  bit          zero_expected;
+  int          core_edges;
+  int          fall_edges;
+  bit          capture_after_reset;
+  int          capture_reset_edge;
+  logic [21:0] capture_status;
+  int          early_snapshot_checks;
+  int          early_snapshot_violations;
 
   initial begin
     zero_expected = 1'b0;
+    core_edges = 0;
+    fall_edges = 0;
+    capture_after_reset = 1'b0;
+    early_snapshot_checks = 0;
+    early_snapshot_violations = 0;
   end
 
-  always @(posedge ring_domain_clk) begin
-    if (snapshot_arrival && zero_expected && held_time > last_core_reset_fall) begin
-      zero_snapshot_checks++;
-      if (u_snapshot.held_status != 6'd0 || u_snapshot.held_count != 16'd0) begin
-        zero_snapshot_violations++;
-      end
+  // an edge in the same step as the fall counts before it, whichever of the two runs first, since the
+  // registers sample rst there before it changes
+  always @(posedge core_clk) begin
+    core_edges++;
+    if ($time == last_core_reset_fall) begin
+      fall_edges = core_edges;
+    end
+    if (u_snapshot.capture) begin
+      capture_reset_edge = core_edges - fall_edges;
+      capture_after_reset = zero_expected && capture_reset_edge > 0;
+      capture_status = {status_bits, error_count};
+    end
+    if (batch_start || (!core_rst && (u_regs.clear || element_errors != 2'd0 || tlast_error || root_taken))) begin
+      zero_expected = 1'b0;
     end
   end
 
-  always @(posedge core_clk) begin
-    if (batch_start) begin
-      zero_expected = 1'b0;
+  // at the second edge the held copy is cleared when rst reached held_rst before the first, as it always does
+  // here without wire delays
+  always @(posedge ring_domain_clk) begin
+    if (snapshot_arrival && capture_after_reset) begin
+      if (capture_reset_edge >= 3) begin
+        zero_snapshot_checks++;
+        if (u_snapshot.held_status != 6'd0 || u_snapshot.held_count != 16'd0) begin
+          zero_snapshot_violations++;
+        end
+      end else begin
+        early_snapshot_checks++;
+        if ({u_snapshot.held_status, u_snapshot.held_count} != capture_status &&
+            !(capture_reset_edge == 2 && u_snapshot.held_status == 6'd0 && u_snapshot.held_count == 16'd0)) begin
+          early_snapshot_violations++;
+          $display("snapshot captured at core_clk edge %0d after core_rst_n fell: STATUS %b ERRORS %h, status then %b %h",
+                   capture_reset_edge, u_snapshot.held_status, u_snapshot.held_count, capture_status[21:16],
+                   capture_status[15:0]);
+        end
+      end
     end
   end
 
@@ -427,6 +464,7 @@ module tb_control;
 
   always @(negedge core_rst_n) begin
     last_core_reset_fall = $time;
+    fall_edges = core_edges;
     zero_expected = 1'b1;
     #1;
     done_reset_samples++;
@@ -1379,6 +1417,8 @@ module tb_control;
   task automatic test_core_reset_batch();
     logic [15:0] status;
     logic [15:0] value;
+    logic [5:0]  status_before;
+    logic [15:0] count_before;
     logic [15:0] back_command;
     logic [15:0] back_word;
     int          back_count;
@@ -1409,8 +1449,11 @@ module tb_control;
       @(negedge core_clk);
     end
     #2;
+    status_before = status_bits;
+    count_before = error_count;
     core_reset_pulse();
-    check(u_snapshot.held_status == 6'd0 && u_snapshot.held_count == 16'd0, "capture in the first core reset cycle takes the cleared status");
+    check(status_before[STATUS_BUSY] && count_before == 16'd50 && u_snapshot.held_status == status_before &&
+          u_snapshot.held_count == count_before, "capture in the first core reset cycle takes the status from before the reset, whole");
     core_cycles(4);
     start_batch(10);
     wait_fresh(status, "batch after capture reset");
@@ -1544,10 +1587,15 @@ module tb_control;
           $sformatf("batch_start for one cycle with batch_height valid, busy from the next cycle to the root (%0d starts)", contract_samples));
     check(protocol_violations == 0, "both crossings keep the four-phase order");
     check(zero_snapshot_checks > 0 && zero_snapshot_violations == 0,
-          $sformatf("snapshots taken after a core reset show the cleared state (%0d)", zero_snapshot_checks));
+          $sformatf("snapshots taken from the third core_clk edge after a core reset show the cleared state (%0d)", zero_snapshot_checks));
+    check(early_snapshot_checks > 0 && early_snapshot_violations == 0,
+          $sformatf("snapshots taken at the first or second core_clk edge after a core reset hold the status from before it, whole, or at the second edge the cleared state (%0d)",
+                    early_snapshot_checks));
     $display("snapshot round trip %0d to %0d ring cycles, age at most %0d ring cycles", round_trip_min, round_trip_max, age_max);
     $display("snapshot age in the first %0d ring cycles after a ring reset: at most %0d ring cycles", AGE_GRACE, age_grace_max);
     $display("core reset with the acknowledge in flight: %0d case(s), %0d lost", in_flight_cases, in_flight_lost);
+    $display("snapshots after a core reset: %0d captured at the first or second core_clk edge, %0d from the third on",
+             early_snapshot_checks, zero_snapshot_checks);
     if (failed != 0) begin
       $display("%0d passed, %0d failed", passed, failed);
       $fatal(1, "control bench failed");
