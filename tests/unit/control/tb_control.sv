@@ -9,6 +9,10 @@ module tb_control;
   localparam int RESET_CYCLES = 4;
   localparam int AGE_LIMIT = 16;
   localparam int AGE_GRACE = 5;
+  localparam int PENDING_LIMIT = 8;
+  localparam int FRESH_LIMIT = 20;
+  localparam int CORE_UP_CYCLES = 20;
+  localparam int LATENCY_SAMPLES = 10;
   localparam int DUT_HOP = 1;
   localparam int RING_NODES = 4;
   localparam int ADDRESS_HEIGHT = 0;
@@ -483,8 +487,9 @@ module tb_control;
 
   always @(posedge core_clk) begin
     #1;
-    // inside the reset, and the first cycle after it ends
-    if (!core_rst_n || core_rst || core_rst_last) begin
+    // inside the reset, and the first cycle after it ends; before the first pin reset the synchronizer holds its
+    // random power-up value, and done with it
+    if (last_core_reset_fall != 0 && (!core_rst_n || core_rst || core_rst_last)) begin
       done_reset_samples++;
       if (done) begin
         done_reset_violations++;
@@ -618,6 +623,143 @@ module tb_control;
     end
     if (start_write) begin
       start_write_pending = start_pending;
+    end
+  end
+
+  // start latency in ring cycles, counted from the cycle that takes the data word
+  typedef struct {
+    int  word_cycle;
+    time word_time;
+    bit  dropped;
+    bit  pending_fallen;
+  } start_record;
+
+  start_record open_starts [$];
+  int ring_cycle;
+  int core_up_cycles;
+  bit core_reset_fell;
+  bit fresh_fall_due;
+  bit fresh_fall_dropped;
+  int fresh_fall_checks [2];
+  int fresh_fall_violations;
+  int pending_samples [2];
+  int pending_min [2];
+  int pending_max [2];
+  int fresh_samples [2];
+  int fresh_min [2];
+  int fresh_max [2];
+  int latency_violations;
+  int fresh_order_violations;
+  int latency_excluded;
+  int fresh_superseded;
+
+  initial begin
+    ring_cycle = 0;
+    core_up_cycles = 0;
+    core_reset_fell = 1'b0;
+    fresh_fall_due = 1'b0;
+    fresh_fall_dropped = 1'b0;
+    fresh_fall_violations = 0;
+    latency_violations = 0;
+    fresh_order_violations = 0;
+    latency_excluded = 0;
+    fresh_superseded = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      fresh_fall_checks[kind] = 0;
+      pending_samples[kind] = 0;
+      pending_min[kind] = 1000;
+      pending_max[kind] = 0;
+      fresh_samples[kind] = 0;
+      fresh_min[kind] = 1000;
+      fresh_max[kind] = 0;
+    end
+  end
+
+  function automatic string start_kind(input int dropped);
+    return (dropped != 0) ? "dropped start" : "start";
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_up_cycles = core_rst_n ? core_up_cycles + 1 : 0;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_up_cycles = 0;
+    core_reset_fell = 1'b1;
+  end
+
+  always @(posedge ring_domain_clk) begin
+    int latency;
+    int kind;
+    ring_cycle++;
+
+    // fresh clear at the write
+    if (fresh_fall_due) begin
+      fresh_fall_checks[fresh_fall_dropped]++;
+      if (u_node.fresh) begin
+        fresh_fall_violations++;
+        $display("fresh high in the ring cycle after a %s write, at %0t ps", start_kind(int'(fresh_fall_dropped)), $time);
+      end
+    end
+    fresh_fall_due = start_write && powered_up;
+    fresh_fall_dropped = start_pending;
+
+    // a reset of either domain before fresh rises ends the measurement
+    if (ring_rst || !ring_rst_n || core_reset_fell) begin
+      latency_excluded += open_starts.size();
+      open_starts.delete();
+    end
+    core_reset_fell = 1'b0;
+
+    foreach (open_starts[i]) begin
+      latency = ring_cycle - open_starts[i].word_cycle;
+      kind = int'(open_starts[i].dropped);
+      if (!open_starts[i].pending_fallen) begin
+        if (!start_pending) begin
+          open_starts[i].pending_fallen = 1'b1;
+          pending_samples[kind]++;
+          pending_min[kind] = (latency < pending_min[kind]) ? latency : pending_min[kind];
+          pending_max[kind] = (latency > pending_max[kind]) ? latency : pending_max[kind];
+          if (latency > PENDING_LIMIT) begin
+            $display("pending bit fell %0d ring cycles after the %s data word of %0t ps (ring cycle %0d), at %0t ps (ring cycle %0d)",
+                     latency, start_kind(kind), open_starts[i].word_time, open_starts[i].word_cycle, $time, ring_cycle);
+          end
+        end else if (latency == PENDING_LIMIT) begin
+          latency_violations++;
+          $display("pending bit still high in ring cycle %0d after the %s data word of %0t ps (ring cycle %0d), at %0t ps (ring cycle %0d)",
+                   latency, start_kind(kind), open_starts[i].word_time, open_starts[i].word_cycle, $time, ring_cycle);
+        end
+      end
+      if (u_node.fresh) begin
+        if (!open_starts[i].pending_fallen) begin
+          fresh_order_violations++;
+          $display("fresh rose with the pending bit high, %0d ring cycles after the %s data word of %0t ps", latency,
+                   start_kind(kind), open_starts[i].word_time);
+        end
+        fresh_samples[kind]++;
+        fresh_min[kind] = (latency < fresh_min[kind]) ? latency : fresh_min[kind];
+        fresh_max[kind] = (latency > fresh_max[kind]) ? latency : fresh_max[kind];
+        if (latency > FRESH_LIMIT) begin
+          $display("fresh rose %0d ring cycles after the %s data word of %0t ps (ring cycle %0d), at %0t ps (ring cycle %0d)",
+                   latency, start_kind(kind), open_starts[i].word_time, open_starts[i].word_cycle, $time, ring_cycle);
+        end
+      end else if (latency == FRESH_LIMIT) begin
+        latency_violations++;
+        $display("fresh still low in ring cycle %0d after the %s data word of %0t ps (ring cycle %0d), at %0t ps (ring cycle %0d)",
+                 latency, start_kind(kind), open_starts[i].word_time, open_starts[i].word_cycle, $time, ring_cycle);
+      end
+    end
+    if (u_node.fresh) begin
+      open_starts.delete();
+    end
+
+    // a start that opens a new handshake restarts the wait for fresh of the ones before it
+    if (start_write && !start_pending) begin
+      fresh_superseded += open_starts.size();
+      open_starts.delete();
+    end
+    if (start_write && ring_timing && !test_mode && !ring_rst && core_up_cycles >= CORE_UP_CYCLES) begin
+      open_starts.push_back('{word_cycle: ring_cycle, word_time: $time, dropped: start_pending, pending_fallen: 1'b0});
     end
   end
 
@@ -1068,6 +1210,29 @@ module tb_control;
         check(batch_starts == starts_before + 1 && status[STATUS_IGNORED],
               $sformatf("second start %0d cycles after the first, handshake closed: ignored while busy", gap + 3));
       end
+    end
+    finish_batch();
+  endtask
+
+  // starts dropped while the handshake is open, each at another phase of the core clock
+  task automatic test_dropped_starts();
+    logic [15:0] status;
+    int          gap;
+    int          starts_before;
+    for (int trial = 0; trial < 12; trial++) begin
+      settle_ring();
+      finish_batch();
+      ring_cycles(int'($urandom_range(9)));
+      starts_before = batch_starts;
+      gap = trial % 2;
+      send_run(2, command(DUT_HOP, 1'b1, ADDRESS_CONTROL), 16'h0001, 16'd0, 16'd0);
+      ring_cycles(gap);
+      send_run(2, command(DUT_HOP, 1'b1, ADDRESS_CONTROL), 16'h0001, 16'd0, 16'd0);
+      ring_cycles(RING_NODES + 2);
+      check(start_write_pending, $sformatf("start %0d cycles after an open one written while pending", gap + 3));
+      wait_fresh(status, "dropped start");
+      check(batch_starts == starts_before + 1 && status[STATUS_BUSY] && !status[STATUS_IGNORED],
+            $sformatf("start %0d cycles after an open one: dropped", gap + 3));
     end
     finish_batch();
   endtask
@@ -1568,6 +1733,7 @@ module tb_control;
     test_framing();
     test_start_rules();
     test_second_start();
+    test_dropped_starts();
     test_polling();
     test_saturation();
     test_ring_reset_frame();
@@ -1586,6 +1752,16 @@ module tb_control;
     check(contract_samples > 0 && contract_violations == 0,
           $sformatf("batch_start for one cycle with batch_height valid, busy from the next cycle to the root (%0d starts)", contract_samples));
     check(protocol_violations == 0, "both crossings keep the four-phase order");
+    check(fresh_fall_checks[0] >= LATENCY_SAMPLES && fresh_fall_checks[1] >= LATENCY_SAMPLES && fresh_fall_violations == 0,
+          $sformatf("fresh low from the cycle after every start write (%0d starts, %0d dropped)", fresh_fall_checks[0], fresh_fall_checks[1]));
+    for (int kind = 0; kind < 2; kind++) begin
+      check(pending_samples[kind] >= LATENCY_SAMPLES && pending_max[kind] <= PENDING_LIMIT,
+            $sformatf("pending bit falls within %0d ring cycles of the %s data word (%0d samples)", PENDING_LIMIT, start_kind(kind), pending_samples[kind]));
+      check(fresh_samples[kind] >= LATENCY_SAMPLES && fresh_max[kind] <= FRESH_LIMIT,
+            $sformatf("fresh rises within %0d ring cycles of the %s data word (%0d samples)", FRESH_LIMIT, start_kind(kind), fresh_samples[kind]));
+    end
+    check(latency_violations == 0, "pending bit and fresh never overrun their bounds after a start");
+    check(fresh_order_violations == 0, "fresh never rises while the pending bit is high");
     check(zero_snapshot_checks > 0 && zero_snapshot_violations == 0,
           $sformatf("snapshots taken from the third core_clk edge after a core reset show the cleared state (%0d)", zero_snapshot_checks));
     check(early_snapshot_checks > 0 && early_snapshot_violations == 0,
@@ -1594,6 +1770,12 @@ module tb_control;
     $display("snapshot round trip %0d to %0d ring cycles, age at most %0d ring cycles", round_trip_min, round_trip_max, age_max);
     $display("snapshot age in the first %0d ring cycles after a ring reset: at most %0d ring cycles", AGE_GRACE, age_grace_max);
     $display("core reset with the acknowledge in flight: %0d case(s), %0d lost", in_flight_cases, in_flight_lost);
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("%s: pending bit falls %0d to %0d ring cycles after the data word (%0d samples), fresh rises %0d to %0d (%0d samples)",
+               start_kind(kind), pending_min[kind], pending_max[kind], pending_samples[kind], fresh_min[kind], fresh_max[kind],
+               fresh_samples[kind]);
+    end
+    $display("start latency: %0d start(s) cut by a reset, %0d wait(s) for fresh restarted by a later start", latency_excluded, fresh_superseded);
     $display("snapshots after a core reset: %0d captured at the first or second core_clk edge, %0d from the third on",
              early_snapshot_checks, zero_snapshot_checks);
     if (failed != 0) begin
