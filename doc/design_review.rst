@@ -95,8 +95,12 @@ First review
      - On separate synchronizers, busy and done can be read as 0 and 0 at the
        end of a batch.
      - medium
-     - Status and error count cross together in one snapshot.
-     - ``test=status`` (status polled at every ring-cycle offset)
+     - Status and error count cross together in one snapshot, whose held
+       copy and status registers clear from the core reset registered on
+       ``core_clk``.
+     - ``test=status`` (status polled at every ring-cycle offset); reset
+       skew unit bench (a core reset at each capture, with its own arrival
+       time at every register)
    * - DR-11
      - Feeding the first step's message word from the job bus adds about
        145 ps to the add-step loop.
