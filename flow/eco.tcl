@@ -155,6 +155,7 @@ foreach {pin slew} $slew_pins {
 puts "eco: [expr {[llength $slew_pins] / 2}] pins on [dict size $slew_nets] nets above $slew_target ps of slew"
 
 set dbu [$block getDbUnitsPerMicron]
+set split_reach 10.0
 set split_count 0
 dict for {name slew} $slew_nets {
   set net [$block findNet $name]
@@ -202,7 +203,16 @@ dict for {name slew} $slew_nets {
       }
       set found
     }]
+    # the buffer stands on the way to its group, no further than the reach from the driver: a group far from a
+    # weak driver is slow for its wire, not its loads (run r16, a DFFHQNx1 in the tile buffer 97 um from its one
+    # far load read 335.8 ps, and 342.8 ps with the buffer at that load)
     lassign [lindex $centres $index] cx cy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance > $split_reach * $dbu} {
+      set share [expr {$split_reach * $dbu / $distance}]
+      set cx [expr {$dx + ($cx - $dx) * $share}]
+      set cy [expr {$dy + ($cy - $dy) * $share}]
+    }
     incr split_count
     insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
       -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
