@@ -144,7 +144,7 @@ ECO stage (`flow/eco.tcl`) on it twice, into `eco1` and then into the `eco`
 variant, and judges that, then runs the own checks, writes the hand-off views
 and compares them. Each pass of the stage reads the routed extraction of the
 layout it starts from, splits by place the loads of each net whose slew comes
-within 5% of the limit, buffers a register clock pin whose slew is over 60 ps,
+within 5% of the limit (each new buffer at most 10 um from the driver), buffers a register clock pin whose slew is over 60 ps,
 sizes up the slowest buffer or inverter on the worst path of each setup miss,
 gives each hold miss buffers at its own pin, and reroutes what changed; a pin
 that the router finds without an access point has its own net rerouted too.

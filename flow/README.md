@@ -140,7 +140,9 @@ report has extracted `eco1`, from there into the `eco` variant, which `make sign
 eco-second` runs the second pass alone). The nets that a pass adds have no parasitics until it has routed them, so
 only the second pass judges the first one's changes by their own extraction. Each pass splits by place
 the loads of every net whose routed slew comes within 5% of Liberty's 320 ps (`VCB_ECO_SLEW_MARGIN`), into groups of
-at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre;
+at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre,
+or at 10 um from the driver on the way to a group further off (in run r16 a buffer at the far load of a `DFFHQNx1`
+97 um away left the flop driving the wire, 342.8 ps);
 gives each port register whose clock arrives more than 4% of the period before the mean (`VCB_ECO_SKEW_SHARE`) one
 `BUFx2` at its clock pin for each 15 ps it is short, since the sign-off holds port registers within 5%, and as many
 `BUFx2` on each of that register's data inputs, so that the paths into it keep their hold and setup in every mode;
