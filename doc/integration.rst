@@ -5,8 +5,12 @@ The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Every
 copy is the same flat macro of 199.26 x 166.05 um with the same views. These
 notes give what the top-level owner needs beyond the interface document
 (Interface of vcb). Release 1.2 is the routed layout of run r14, the flow's
-route with the ECO stage's two passes, which the views describe. Its sign-off passes, and
-every figure below comes from run r14 unless it names another run. The figures that depend on the
+route with the ECO stage's two passes, which the views describe. The sign-off
+command reads SIGNOFF PASS on it, but the block is not signed off while the
+project's global-route target is missed (Open items). The RTL of release 1.2
+is that of commit 0ecd66f, from before the registered core reset of the
+status snapshot, whose layout (run r16) has not reached SIGNOFF PASS yet.
+Every figure below comes from run r14 unless it names another run. The figures that depend on the
 layout stand in one table under Figures.
 
 Views
@@ -197,7 +201,7 @@ synchronizer.
 
 Timed in this way with the hand-off SDC, the views of run r14 give the flat
 port slacks within 1.5 ps in every port group at SS and FF (run record "r14:
-release 1.2, the scan-mux layout signed off", Own checks and views).
+release 1.2, the scan-mux layout to SIGNOFF PASS", Own checks and views).
 
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block alone. The hold slacks under Figures are what each port group

@@ -1,5 +1,5 @@
-r14: release 1.2, the scan-mux layout signed off
-================================================
+r14: release 1.2, the scan-mux layout to SIGNOFF PASS
+=====================================================
 
 Run r14 continues run r13 in the same clean checkout and build folder (trial
 b of run r11: every ``DFFHQN`` keeps its cell behind an ``AO22x1`` scan mux of

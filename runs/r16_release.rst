@@ -1,0 +1,163 @@
+r16: release 1.3, the registered core reset of the status snapshot
+===================================================================
+
+Run r16 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+main with an empty build folder: synthesis to GDS, both ECO passes, the
+sign-off, the project's own checks and the hand-off views. Its RTL is that of
+commit 9101fc1, the one change after the freeze: the control registers'
+status bits and count (``status_rst``) and the snapshot crossing's held copy
+(``held_rst``) clear from the core reset registered once on ``core_clk``.
+Synthesis and placement ran at 9101fc1; the clock-tree hook stopped twice
+(below) and the flow went on from the placed database at b9b4732, whose
+other changes since 9101fc1 are to documents.
+
+Cause and fix
+-------------
+
+``rst``, the core reset synchronizer's output, is cleared straight from
+``core_rst_n``, so it rises at any time within a ``core_clk`` cycle, and the
+constraints bound its wire to one period from the pin without timing it
+against the clock. ``held_status`` and ``held_count`` took it as synchronous
+data and are clocked only at a capture (``u_gate_held``, about one edge in
+27). A capture edge that the reset reached inside its window could load some
+bits live and clear others, and the mixed word went to the ring side as a
+whole snapshot until the next one, about 24 ns later. The status registers
+feed that capture a cycle later and took ``rst`` in the same way. Each group
+now clears from a single register that samples ``rst``, so every bit of the
+group sees one value: a capture at the first edge after the pin fell takes
+the status from before the reset, whole, one at the second that or zero, and
+later ones zero. No other register in the RTL takes either reset as
+synchronous data behind a clock gate.
+
+The reset skew unit bench (``tests/unit/reset_skew``) gives every register
+of yosys's gate netlist of ``ctrl_regs`` and ``vcb_snapshot_cdc`` its own
+reset arrival, 1 to 800 ps after the synchronizer, and aims 400 resets at
+capture edges (seed 1):
+
+============================================ ====================== ==================
+                                             registers clear from   registered copies
+                                             ``rst`` (before)       (9101fc1)
+============================================ ====================== ==================
+snapshots inside the spread of reset arrival 215                    189
+mixed words among them                       174                    0
+result                                       54,299 passed, 190     50,921 passed, 0
+                                             failed                 failed
+============================================ ====================== ==================
+
+The control unit bench's two checks of the old rule were rewritten to the
+new one, and the count proof clears from the checker's own registered copy
+of ``rst`` (with the count clearing straight from ``rst``, the proof fails
+at depth 4).
+
+The route
+---------
+
+Synthesis gave 46,300 cells (release 1.2: 46,301). The clock-tree hook
+stopped first at the buffer for a lone register inside
+``g_engine[1].u_engine`` (``insert_buffer made no vcb_clkbuf_lone_0``): the
+database keeps the brackets of such names escaped, which ``get_full_name``
+drops, so ``findInst`` missed the new buffer (9d7311a, b9b4732). From the
+tree on, the run is the flow of b9b4732. After the tree's repair setup read
+-5.4 ps at ``u_digest_tx/u_gate_out/u_icg/ENA`` (from ``dig_tready``, as in
+r13), and -5.0 ps at global route, with no overflow and 6.76% of M2 and
+5.65% of M3 gcells above 90% usage (``check_congestion.tcl`` on
+``5_1_grt.odb``). The detailed route ended clean in nine iterations (24,279,
+4,582, 3,589, 301, 70, 26, 4, 4, 0 violations), 83 minutes on 8 threads,
+peak 26.5 GB. The flow's final report read setup +6.3 ps.
+
+ECO stage
+---------
+
+The stage's first pass, with the split rule of b9b4732, found three nets
+within 5% of the 320 ps slew limit. Two were tile-buffer ``read_data``
+flops (``DFFHQNx1``) each driving its scan neighbour beside it and one load
+about 97 um away (``u_half_b_bank0/_064_`` 335.8 ps, ``u_half_b_bank1/_045_``
+311.1 ps); the third was a 102-load job-bus net (304.9 ps). The split put a
+``BUFx10`` at each far load, so the flop still drove the long wire, and the
+second pass read ``_064_`` at 342.8 ps, over the limit::
+
+    eco: net u_tile_buffer/u_half_b_bank0/_064_, 2 loads, 342.8 ps: 2 groups of 1 1
+    eco:   group 1, 1 loads, to eco_split_1 (BUFx10_ASAP7_75t_L) at 21.22 115.97
+
+That pass was stopped. With db1544b a split's buffer stands on the way from
+the driver to its group, at most 10 um from the driver, and both passes ran
+again from the route: the first put the three buffers within 10 um of their
+drivers and routed clean in seven iterations (817, 438, 438, 5, 3, 3, 0
+violations; 42 minutes on 8 threads beside a CI run, peak 27.6 GB). The
+second pass then found no net near the limit, no slow clock pin, no setup or
+hold miss and nothing to change::
+
+    eco: start, extracted parasitics
+    worst slack max 6.1
+    worst slack min 6.6
+    eco: 0 pins on 0 nets above 304.0 ps of slew
+    eco: 0 cells added, 0 resized, 0 nets to route again
+
+It still ran the detailed router over the whole layout, which rerouted
+parts of it (213 violations after its first iteration, then cleared).
+
+The second pass's layout is the judged ``eco`` variant; the flow's final
+report of it read setup +6.2 ps.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` at db1544b::
+
+    FAIL  slack        41 of 42 items passed, 248 s
+            fail hold/shift/SS: -0.000965 ns (at least 0), scan_in[14] to g_engine[1].u_engine/done_tag[18]$_DFF_P_/D; 1 of 11761 endpoints miss, by 0.000965 ns in all
+    SIGNOFF FAIL vcb (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other item passed: the bench (14 of 14), coverage, mutants,
+gate-level simulation, equivalence, the RTL match, crossings, structure,
+placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
+parasitics, clocks, electrical, the SDC items and the goals. The miss is a
+scan input in the shift mode: ``scan_in[14]`` is launched at the budget
+reference (``u_digest_tx/dig_tdata[171]``, 337.9 ps at SS) and reaches the
+scan mux of ``done_tag[18]`` through ``scan_in_buffer_14`` and 11 fF of wire,
+while that register's clock comes through ``u_gate_done`` at 398.0 ps::
+
+    0.3399 v scan_in[14] (in)
+    0.3744 v scan_in_buffer_14/Y (BUFx2_ASAP7_75t_L)
+    0.4243 v g_engine[1].u_engine/done_tag[18]$_DFF_P__scan_mux/Y (AO22x1_ASAP7_75t_L)
+    0.4253   data required time
+   -0.0010   slack (VIOLATED)
+
+The ECO stage times the functional mode only (``scan_en`` at 0), where this
+path does not exist, so both passes read hold +6.6 ps and added no buffer.
+The sign-off's slack check alone on the first pass's layout (``--only slack
+-D variant=eco1``) read the same endpoint at -1.3 ps, so the miss comes from
+the route and not from the second pass.
+
+================================ ================= ======================
+figure                           r14 (release 1.2) r16 (main's RTL)
+================================ ================= ======================
+sign-off                         SIGNOFF PASS, 28  SIGNOFF FAIL, 27 passed
+setup, func SS                   +3.1 ps           +6.2 ps
+hold, worst                      +0.85 ps (shift   -0.97 ps (shift SS)
+                                 FF)
+hold, func SS / FF               +28.8 / +7.1 ps   +32.9 / +8.0 ps
+port skew / clock-pin slew       35.7 / 35.5 ps    37.9 / 30.4 ps
+standard-cell area (sign-off)    8,762 um2         8,776 um2
+cells (final layout)             62,650            62,816
+SLVT share                       18.6%             18.4%
+power, TT workload               66.4 mW           66.4 mW
+IR drop                          1.14%             1.15%
+global route M2 / M3             6.88% / 5.35%     6.76% / 5.65%
+================================ ================= ======================
+
+Weaknesses found and not mended
+-------------------------------
+
+* The ECO stage does not time the shift mode, so hold at a scan input is
+  left to the sign-off. This is the one failed item.
+* A pass that changes nothing still runs the detailed router over the
+  whole layout (31 minutes), and rerouting alone changes the layout.
+* The reset skew bench delays the reset wire only (no gate or clock delay,
+  no metastability of ``status_rst`` and ``held_rst``) and works on yosys's
+  generic gates, not on the mapped netlist or the layout.
+* The own checks and the views of this layout ran after the sign-off in the
+  same ``make signoff``; their results are not part of this record.
+
+The routed layout of the ``eco`` variant (``make picture``) is
+``r16_layout.png``.

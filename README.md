@@ -6,9 +6,9 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![vcb as routed in run r14: SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r14_layout.png)
+![vcb as routed in run r16, with the RTL of main: SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r16_layout.png)
 
-## Release 1.2
+## Release 1.2 and the RTL of main
 
 Release 1.2 is the layout of run r14 (`runs/r14_release.rst`): every
 `DFFHQN` keeps its cell behind an `AO22x1` scan mux of its own, where release
@@ -16,34 +16,44 @@ Release 1.2 is the layout of run r14 (`runs/r14_release.rst`): every
 built to GDS at commit 38cd77b (run r13), given the ECO stage's first pass at
 commit 5a26bf7 (r13's fourth round) and its second pass, the sign-off and the
 release bars at commit c07e6a6 (run r14), all in one clean checkout with the
-locked limits beside it; no input of the flow to GDS changed after 38cd77b.
-Its `make signoff SIGNOFF_ARGS=--record` read SIGNOFF PASS (28 passed), and the
-release bars (`signoff run signoff/vcb.toml --release`), run once on the
-same layout, read SIGNOFF PASS (29 passed). Run r15 (`runs/r15_repeat.rst`) repeated both ECO passes and the whole `make signoff` from that route in a fresh clone of main (commit 3122a2f): the layout came out the same line for line, and the sign-off read SIGNOFF PASS with the same recorded figures.
-Setup meets timing by 3.1 ps and
-hold by 0.85 ps in both modes at SS, TT and FF. The ECO stage's second pass
-judged the first pass's clock buffer by its own extraction and sized up the
-one buffer through which the launch paths of the delayed register ran. M2
-falls from 9.31% to 6.88% of gcells above 90% usage and M3 from 5.45% to
-5.35%, against 2%: the project's own checks pass except that global-route
-target, missed after twelve attempts (runs r02 to r13), which stands in
-`signoff/pending`.
+locked limits beside it. Its RTL is that of commit 0ecd66f. The sign-off
+command read SIGNOFF PASS (28 passed) and the release bars SIGNOFF PASS (29
+passed); run r15 (`runs/r15_repeat.rst`) repeated both ECO passes and the
+sign-off from that route with the same layout and figures. Setup met timing
+by 3.1 ps and hold by 0.85 ps. **Release 1.2 is not signed off**, because the
+project's global-route target is missed: 6.88% of M2 gcells and 5.35% of M3
+gcells stand above 90% usage, against 2%, so the project's own congestion
+check fails. That item, missed after twelve attempts (runs r02 to r13),
+stands in `signoff/pending`. Release 1.1 (run r10, `runs/r10_release.rst`,
+`SDFHx1`, commit c3d4ac4) read SIGNOFF PASS too and missed the same target.
 
-The hand-off views of release 1.2 were written by the same run from its
-layout and the sign-off's extraction: an early and a late Liberty view at each
-of SS and FF, characterised from the block's own flat timing with the block's
-derates and the clock pin's driver. `make check-views` holds them within
-1.5 ps of the flat timing at every port group, against a tolerance of 5 ps,
-and finds the abstract and the hand-off SDCs matching the layout and the
-sign-off's port checks. `scan_in` reaches no timing check in the functional
-mode behind its scan mux, so it is a pin without arcs in the views; the
-comparison accepts that only where flat timing has no path either.
+The RTL of main differs from release 1.2's in one change after the freeze
+(commit 9101fc1): the control registers' status bits and count, and the
+snapshot crossing's held copy, clear from the core reset registered once on
+`core_clk`. Before it, a core reset that met a snapshot capture could give the
+ring a status word or count that the core never held; now a snapshot captured
+as `core_rst_n` falls is the status from before the reset, whole, or the
+cleared one (Interface of vcb, Resets). The reset skew unit bench shows the
+old registers giving mixed snapshots and the new ones none. No release
+carries this RTL yet. Run r16 (`runs/r16_release.rst`) built it from
+synthesis through both ECO passes in a fresh clone, and the sign-off command
+read SIGNOFF FAIL with 27 items passed: hold in the shift mode at SS misses
+by 0.97 ps at one scan input (`scan_in[14]` to
+`g_engine[1].u_engine/done_tag[18]`), which the ECO stage does not see
+because it times the functional mode only. Setup meets timing there by
+6.2 ps, and every other item of the sign-off passes.
 
-Release 1.1 (run r10, `runs/r10_release.rst`, `SDFHx1`, setup +17.4 ps,
-hold +2.8 ps, SIGNOFF PASS) is rebuilt from its commit c3d4ac4.
+The hand-off views in `doc/integration.rst` are those of release 1.2, written
+by run r14 from its layout and the sign-off's extraction, one OpenROAD
+session for each corner: an early and a late Liberty view at each of SS and
+FF. `make check-views` held them within 1.5 ps of the flat timing at every
+port group, against a tolerance of 5 ps. `scan_in` reaches no timing check in
+the functional mode behind its scan mux, so it is a pin without arcs in the
+views; the comparison accepts that only where flat timing has no path
+either.
 
-To rebuild the release from a clean checkout, with the locked limits in
-place for `signoff lock`:
+To rebuild a layout from a clean checkout, with the locked limits in place
+for `signoff lock`:
 
     make signoff SIGNOFF_ARGS=--record
 
@@ -61,16 +71,25 @@ The RTL is frozen as of run r05: `ENGINES` = 3, 46,301 cells at synthesis
 um (33,087 um2), which gives 45.6% utilization at placement and 48.2% with
 the tree, repair and ECO buffers with `SDFHx1` (run r10), and 47.6% and 49.7%
 with the scan muxes of release 1.2 (run r14). From here on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
+reason from a report, a review or a failing test, named in its commit. One
+such change has been made, the registered core reset of commit 9101fc1 (a
+review of the reset paths); main's RTL gives 46,300 cells at synthesis (46,291
+by the sign-off's count, 43,394 logic cells), 47.6% at placement and 49.7%
+with the buffers (run r16). The
 locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are from run r14 (`runs/r14_release.rst`) unless marked. Run r14's
-layout was built to GDS at commit 38cd77b (run r13) and given the ECO
-stage's two passes and the sign-off at commits 5a26bf7 and c07e6a6, which
-changed no input of the flow to GDS, in one clean checkout; its RTL is that
-of commit 0ecd66f, which is also the RTL of every bench figure here.
+Figures are those of release 1.2, from run r14 (`runs/r14_release.rst`),
+unless marked. Run r14's layout was built to GDS at commit 38cd77b (run r13)
+and given the ECO stage's two passes and the sign-off at commits 5a26bf7 and
+c07e6a6, which changed no input of the flow to GDS, in one clean checkout;
+its RTL is that of commit 0ecd66f. The bench figures hold for main's RTL too
+(the sign-off bench of run r16). Run r16's layout of main's RTL read setup
++6.2 ps (func, SS), hold -0.97 ps (shift, SS, one scan input), port skew
+37.9 ps, clock-pin slew 30.4 ps, 66.4 mW, 8,776 um2 of standard cells, IR
+drop 1.15% and 6.76% and 5.65% of M2 and M3 gcells above 90% at global
+route.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
@@ -152,9 +171,14 @@ The second pass exists because the nets a pass adds carry no parasitics
 until they are routed: on run r13's layout the first pass's clock buffer cost
 14.1 ps of setup that only the second pass, reading its extraction, could
 see and mend (`runs/r14_release.rst`). On the layout of r08 and r10 the stage
-split one net and routed clean in one round (`runs/r09_eco.rst`).
+split one net and routed clean in one round (`runs/r09_eco.rst`). The stage
+times the functional mode only, so it leaves a hold miss of the shift mode to
+the sign-off: in run r16, 0.97 ps at `scan_in[14]`, the one failed item. A
+pass that changes nothing still runs the detailed router over the whole
+layout (31 minutes in run r16).
 
-The global-route target is missed. Its cause is counted in
+The global-route target is missed, so no layout of the block is signed off.
+Its cause is counted in
 `runs/r06_congestion.rst` and `runs/r11_scan_trials.rst`: four crowded M2
 gcells in five lay over scan flops, whose own M2 shapes leave one to six
 tracks for wires. The scan flop with the least M2 (`SDFHx4`) halved that and
@@ -162,8 +186,8 @@ took M2 to 7.06%, but placed at 48.5% utilization, outside the floorplan
 target, and its sign-off failed hold by 13.8 ps at one scan input (run r12,
 `runs/r12_sdfhx4.rst`). A flop with a scan mux of its own stays within the
 target (47.6%) and takes M2 to 6.88% and M3 to 5.35%; run r13 took it through
-four rounds of the ECO stage without a pass, and run r14's second pass signed
-it off as release 1.2. On M2, 9.3% of the gcells over flops and muxes and
+four rounds of the ECO stage without a pass, and run r14's second pass took
+it to SIGNOFF PASS as release 1.2. On M2, 9.3% of the gcells over flops and muxes and
 5.0% of the others stay crowded (trial b's count in run r11), so what is left
 is spread over the core, and M3 follows the buses that the floorplan makes
 vertical while M5 stays near 1%.
