@@ -18,10 +18,13 @@ set ::env(RESULTS_DIR) $results
 set block [ord::get_db_block]
 
 # The repair works in the functional mode that the sign-off times, with scan_en and test_mode held at 0: the flow's
-# own sessions leave them free, which times the scan-enable nets as data and made the first ECO buffer them.
+# own sessions leave them free, which times the scan-enable nets as data and made the first ECO buffer them. A pass
+# with VCB_ECO_MODE=shift times the shift mode instead and mends its hold misses alone, since a scan mux's scan input
+# is timed only with scan_en at 1 (run r16: scan_in[14] 0.97 ps short of hold at SS after both functional passes).
 unset -nocomplain ::env(VCB_TEST_PORTS_FREE)
+set functional [expr {![info exists ::env(VCB_ECO_MODE)] || $::env(VCB_ECO_MODE) ne "shift"}]
 set ::clock_tree_built 1
-source $::env(VCB_SDC)
+source [expr {$functional ? $::env(VCB_SDC) : $::env(VCB_SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $from/6_final.spef
@@ -140,7 +143,7 @@ proc eco_iterm_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set slew_pins [eco_slew_pins $slew_target $reports]
+set slew_pins [expr {$functional ? [eco_slew_pins $slew_target $reports] : {}}]
 set slew_nets {}
 foreach {pin slew} $slew_pins {
   set iterm [eco_find_iterm $block $pin]
@@ -239,7 +242,7 @@ dict for {name slew} $slew_nets {
 source $::env(VCB_FLOW)/clock_fix.tcl
 set clock_slew_bound [expr {[info exists ::env(VCB_ECO_CLOCK_SLEW)] ? $::env(VCB_ECO_CLOCK_SLEW) : 60}]
 set sink_buffers 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$functional ? [$block getInsts] : {}}] {
   if {![vcb_is_flop $inst]} {
     continue
   }
@@ -282,7 +285,7 @@ puts "eco: $sink_buffers registers with a slow clock edge buffered"
 # early port register, and on r12's route it ran in a session that stopped before routing.
 set skew_share [expr {[info exists ::env(VCB_ECO_SKEW_SHARE)] ? $::env(VCB_ECO_SKEW_SHARE) : 4}]
 set skew_buffers 0
-dict for {clock entries} [vcb_port_arrivals] {
+dict for {clock entries} [expr {$functional ? [vcb_port_arrivals] : {}}] {
   set period [get_property [get_clocks $clock] period]
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
   set bound [expr {$mean - $skew_share / 100.0 * $period}]
@@ -462,13 +465,22 @@ if {[sta::worst_slack -min] < 0} {
         [eco_ps $setup]]
       continue
     }
-    lassign [eco_iterm_xy [sta::sta_to_db_pin $pin]] x y
+    # in the shift mode the buffers go on the scan input of the register's scan mux (B1), off the functional path
+    set load $pin
+    if {!$functional} {
+      set mux [$block findInst "[[[sta::sta_to_db_pin $pin] getInst] getName]_scan_mux"]
+      if {$mux ne "NULL"} {
+        set load [get_pins "[$mux getName]/B1"]
+      }
+    }
+    lassign [eco_iterm_xy [sta::sta_to_db_pin $load]] x y
     for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
       incr hold_buffers
     }
-    puts [format "eco: %s: hold slack %.1f ps, setup slack %.1f ps, %d BUFx2 at the pin" $name $hold $setup $count]
+    puts [format "eco: %s: hold slack %.1f ps, setup slack %.1f ps, %d BUFx2 at %s" $name $hold $setup $count \
+      [get_full_name $load]]
   }
 }
 puts "eco: $hold_buffers hold buffers"

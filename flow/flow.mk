@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final eco eco-second ci-place check-floorplan check-floorplan-fails check-constraints \
+.PHONY: synth floorplan place cts grt route final eco eco-second eco-shift ci-place check-floorplan check-floorplan-fails check-constraints \
   floorplan-size
 
 # stages, each from the database that the stage before saved
@@ -64,39 +64,47 @@ final: | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# One pass of the ECO on a routed database (flow/eco.tcl): $(1) the variant read, $(2) the variant written, with the
-# flow's final report and its extraction, which the next pass reads.
+# One pass of the ECO on a routed database (flow/eco.tcl): $(1) the variant read, $(2) the variant written, $(3) the
+# mode timed (func, or shift for the hold of the scan paths), with the flow's final report and its extraction, which the
+# next pass reads.
 define eco_pass
 mkdir -p $(FLOW_WORK)/results/asap7/vcb/$(2)
-$(ORFS) FLOW_VARIANT=$(2) VCB_ECO_FROM=$(FLOW_WORK)/results/asap7/vcb/$(1) \
+$(ORFS) FLOW_VARIANT=$(2) VCB_ECO_FROM=$(FLOW_WORK)/results/asap7/vcb/$(1) VCB_ECO_MODE=$(3) \
   VCB_ECO_LOG=$(FLOW_WORK)/logs/asap7/vcb/$(2)/6_0_eco.log run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 cp $(FLOW_WORK)/results/asap7/vcb/$(1)/5_route.sdc $(FLOW_WORK)/results/asap7/vcb/$(2)/5_route.sdc
 cp $(FLOW_WORK)/results/asap7/vcb/$(1)/6_final.sdc $(FLOW_WORK)/results/asap7/vcb/$(2)/6_1_fill.sdc
 $(ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
 endef
 
-# the second pass (eco1 to eco), then GDS for the eco variant
+# the second functional pass (eco1 to eco2) and the shift pass (eco2 to eco), then GDS for the eco variant
 define eco_second
-$(call eco_pass,eco1,eco)
+$(call eco_pass,eco1,eco2,func)
+$(call eco_pass,eco2,eco,shift)
 $(ORFS) FLOW_VARIANT=eco do-gds
 endef
 
-# The ECO stage runs twice: the nets that a pass adds have no parasitics until it has routed them, so the second pass
-# judges the first pass's changes on their own extraction.
+# The ECO stage runs twice in the functional mode: the nets that a pass adds have no parasitics until it has routed
+# them, so the second pass judges the first pass's changes on their own extraction. A third pass mends the shift mode's
+# hold, which the functional passes do not time.
 define eco_stage
-$(call eco_pass,base,eco1)
+$(call eco_pass,base,eco1,func)
 $(eco_second)
 endef
 
 eco: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_stage)
 
-# the second pass alone, on an existing first pass
+# the second and the shift pass alone, on an existing first pass
 eco-second: | $(FLOW_WORK)/results/asap7/vcb/eco1/6_final.odb
 	$(eco_second)
 
 $(ECO_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_stage)
+
+# the shift pass alone, on an existing second pass
+eco-shift: | $(FLOW_WORK)/results/asap7/vcb/eco2/6_final.odb
+	$(call eco_pass,eco2,eco,shift)
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # outline for 46% from the synthesized netlist
 floorplan-size: | $(FLOW_RESULTS)/1_synth.odb
