@@ -12,8 +12,16 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# the shift pass loads the shift mode's SDC in place of the flow's, since the two modes' constraints do not mix (the
+# shift SDC sourced over the functional one crashed the timer in enqueueRefPinInputDelays); load_design reads the SDC
+# below RESULTS_DIR, so the path climbs to the root first
+set functional [expr {![info exists ::env(VCB_ECO_MODE)] || $::env(VCB_ECO_MODE) ne "shift"}]
+set sdc_file 6_final.sdc
+if {!$functional} {
+  set sdc_file "[string repeat ../ 32][string range [file normalize $::env(VCB_SHIFT_SDC)] 1 end]"
+}
 set ::env(RESULTS_DIR) $from
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb $sdc_file
 set ::env(RESULTS_DIR) $results
 set block [ord::get_db_block]
 
@@ -22,7 +30,6 @@ set block [ord::get_db_block]
 # with VCB_ECO_MODE=shift times the shift mode instead and mends its hold misses alone, since a scan mux's scan input
 # is timed only with scan_en at 1 (run r16: scan_in[14] 0.97 ps short of hold at SS after both functional passes).
 unset -nocomplain ::env(VCB_TEST_PORTS_FREE)
-set functional [expr {![info exists ::env(VCB_ECO_MODE)] || $::env(VCB_ECO_MODE) ne "shift"}]
 set ::clock_tree_built 1
 source [expr {$functional ? $::env(VCB_SDC) : $::env(VCB_SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
