@@ -11,7 +11,6 @@ export SYNTH_HDL_FRONTEND = slang
 
 export SDC_FILE = $(VCB_ROOT)/constraints/func.sdc
 export VCB_SDC = $(SDC_FILE)
-export VCB_SHIFT_SDC = $(VCB_ROOT)/constraints/shift.sdc
 export VCB_TEST_PORTS_FREE = 1
 
 # macros, with the same typical view at both corners

@@ -12,26 +12,25 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# the shift pass loads the shift mode's SDC in place of the flow's, since the two modes' constraints do not mix (the
-# shift SDC sourced over the functional one crashed the timer in enqueueRefPinInputDelays); load_design reads the SDC
-# below RESULTS_DIR, so the path climbs to the root first
-set functional [expr {![info exists ::env(VCB_ECO_MODE)] || $::env(VCB_ECO_MODE) ne "shift"}]
-set sdc_file 6_final.sdc
-if {!$functional} {
-  set sdc_file "[string repeat ../ 32][string range [file normalize $::env(VCB_SHIFT_SDC)] 1 end]"
-}
 set ::env(RESULTS_DIR) $from
-load_design 6_final.odb $sdc_file
+load_design 6_final.odb 6_final.sdc
 set ::env(RESULTS_DIR) $results
 set block [ord::get_db_block]
 
 # The repair works in the functional mode that the sign-off times, with scan_en and test_mode held at 0: the flow's
-# own sessions leave them free, which times the scan-enable nets as data and made the first ECO buffer them. A pass
-# with VCB_ECO_MODE=shift times the shift mode instead and mends its hold misses alone, since a scan mux's scan input
-# is timed only with scan_en at 1 (run r16: scan_in[14] 0.97 ps short of hold at SS after both functional passes).
-unset -nocomplain ::env(VCB_TEST_PORTS_FREE)
+# own sessions leave them free, which times the scan-enable nets as data and made the first ECO buffer them. A scan
+# mux's scan input is timed only with scan_en at 1, and OpenROAD's timer passes no edge through a clock gate whose
+# test enable is held at 1, so its registers go untimed in the shift mode's SDC. The shift pass (VCB_ECO_MODE=shift)
+# therefore leaves both ports free as the flow does and mends only hold misses at scan inputs (run r16: scan_in[14]
+# 0.97 ps short of hold at SS in the sign-off, -4.9 ps in such a session, after both functional passes).
+set functional [expr {![info exists ::env(VCB_ECO_MODE)] || $::env(VCB_ECO_MODE) ne "shift"}]
+if {$functional} {
+  unset -nocomplain ::env(VCB_TEST_PORTS_FREE)
+} else {
+  set ::env(VCB_TEST_PORTS_FREE) 1
+}
 set ::clock_tree_built 1
-source [expr {$functional ? $::env(VCB_SDC) : $::env(VCB_SHIFT_SDC)}]
+source $::env(VCB_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $from/6_final.spef
@@ -376,7 +375,7 @@ proc eco_stronger_cells {master} {
 }
 
 set sized 0
-if {[sta::worst_slack -max] < 0} {
+if {$functional && [sta::worst_slack -max] < 0} {
   set setup_pins {}
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$end pin]
@@ -464,21 +463,33 @@ if {[sta::worst_slack -min] < 0} {
   }
   foreach pin $hold_pins {
     set name [get_full_name $pin]
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
+    # in the shift pass the buffers go on the scan input of the register's scan mux (B1), off the functional path,
+    # and only where that input misses
+    set load $pin
+    if {!$functional} {
+      set mux NULL
+      if {[string first / $name] >= 0} {
+        set mux [$block findInst "[[[sta::sta_to_db_pin $pin] getInst] getName]_scan_mux"]
+      }
+      if {$mux eq "NULL"} {
+        puts [format "eco: %s misses hold by %.1f ps behind no scan mux: left to the sign-off" $name \
+          [expr {-[get_property $pin slack_min]}]]
+        continue
+      }
+      set load [get_pins "[$mux getName]/B1"]
+      if {[get_property $load slack_min] >= 0} {
+        puts [format "eco: %s misses hold by %.1f ps, not through its scan input: left to the sign-off" $name \
+          [expr {-[get_property $pin slack_min]}]]
+        continue
+      }
+    }
+    set hold [get_property $load slack_min]
+    set setup [get_property $load slack_max]
     set count [expr {max(1, int(ceil(($hold_target - $hold) / double($hold_step))))}]
     if {[string first / $name] < 0 || $setup < 30.0 * $count} {
       puts [format "eco: %s misses hold by %.1f ps, setup slack %s ps: left to the sign-off" $name [expr {-$hold}] \
         [eco_ps $setup]]
       continue
-    }
-    # in the shift mode the buffers go on the scan input of the register's scan mux (B1), off the functional path
-    set load $pin
-    if {!$functional} {
-      set mux [$block findInst "[[[sta::sta_to_db_pin $pin] getInst] getName]_scan_mux"]
-      if {$mux ne "NULL"} {
-        set load [get_pins "[$mux getName]/B1"]
-      }
     }
     lassign [eco_iterm_xy [sta::sta_to_db_pin $load]] x y
     for {set step 0} {$step < $count} {incr step} {
