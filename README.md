@@ -39,9 +39,11 @@ carries this RTL yet. Run r16 (`runs/r16_release.rst`) built it from
 synthesis through both ECO passes in a fresh clone, and the sign-off command
 read SIGNOFF FAIL with 27 items passed: hold in the shift mode at SS misses
 by 0.97 ps at one scan input (`scan_in[14]` to
-`g_engine[1].u_engine/done_tag[18]`), which the ECO stage does not see
-because it times the functional mode only. Setup meets timing there by
-6.2 ps, and every other item of the sign-off passes.
+`g_engine[1].u_engine/done_tag[18]`), which the ECO stage of that run did
+not see because it timed the functional mode only. Setup meets timing there
+by 6.2 ps, and every other item of the sign-off passes. The ECO stage's
+shift pass (below), added after that sign-off, has not yet been judged on a
+routed layout.
 
 The hand-off views in `doc/integration.rst` are those of release 1.2, written
 by run r14 from its layout and the sign-off's extraction, one OpenROAD
@@ -58,7 +60,8 @@ for `signoff lock`:
     make signoff SIGNOFF_ARGS=--record
 
 `make signoff` builds the flow to GDS (`base`), runs the ECO stage on it
-twice (`eco1`, then `eco`, the judged layout), the sign-off, the project's own checks, the
+three times (`eco1` and `eco2` in the functional mode, then `eco`, the judged
+layout, in the shift pass), the sign-off, the project's own checks, the
 hand-off views and their comparison; `build/views` then holds the GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and hand-off SDCs that
 `doc/integration.rst` describes. `make signoff VARIANT=base` judges the
@@ -159,8 +162,8 @@ changes no output of the block; the tree_stage unit bench asserts the
 memory's read rule at its wrapper's pins and fails on that mutation.
 
 `make signoff` builds the flow's routed layout (the `base` variant), runs the
-ECO stage (`flow/eco.tcl`) on it twice, into `eco1` and then into the `eco`
-variant, and judges that, then runs the own checks, writes the hand-off views
+ECO stage (`flow/eco.tcl`) on it three times, into `eco1`, `eco2` and the
+`eco` variant, and judges that, then runs the own checks, writes the hand-off views
 and compares them. Each pass of the stage reads the routed extraction of the
 layout it starts from, splits by place the loads of each net whose slew comes
 within 5% of the limit (each new buffer at most 10 um from the driver), buffers a register clock pin whose slew is over 60 ps,
@@ -171,11 +174,15 @@ The second pass exists because the nets a pass adds carry no parasitics
 until they are routed: on run r13's layout the first pass's clock buffer cost
 14.1 ps of setup that only the second pass, reading its extraction, could
 see and mend (`runs/r14_release.rst`). On the layout of r08 and r10 the stage
-split one net and routed clean in one round (`runs/r09_eco.rst`). The stage
-times the functional mode only, so it leaves a hold miss of the shift mode to
-the sign-off: in run r16, 0.97 ps at `scan_in[14]`, the one failed item. A
-pass that changes nothing still runs the detailed router over the whole
-layout (31 minutes in run r16).
+split one net and routed clean in one round (`runs/r09_eco.rst`). The two
+functional passes hold `scan_en` at 0, where no scan input is timed, so run
+r16's sign-off failed on a shift-mode hold miss at `scan_in[14]` that they
+had not seen. The third pass times the scan paths with `scan_en` and
+`test_mode` free, as the flow does (OpenROAD's timer passes no edge through a
+clock gate whose test enable is held at 1), and gives each scan input that
+misses hold `BUFx2` cells at its scan mux, off the functional path. A pass
+that changes nothing still runs the detailed router over the whole layout (31
+minutes in run r16).
 
 The global-route target is missed, so no layout of the block is signed off.
 Its cause is counted in

@@ -135,9 +135,15 @@ check gives each gate output a clock of its own there, since sign-off times thos
 ## ECO
 
 `make eco` (`flow/eco.tcl`, run by the flow's `run` target so that the platform's settings load) runs the stage
-twice: from the routed `base` database and its extraction into the `eco1` variant, then, after the flow's final
-report has extracted `eco1`, from there into the `eco` variant, which `make signoff` judges by default (`make
-eco-second` runs the second pass alone). The nets that a pass adds have no parasitics until it has routed them, so
+three times: from the routed `base` database and its extraction into the `eco1` variant, then, after the flow's
+final report has extracted `eco1`, from there into `eco2`, both in the functional mode, and from `eco2` into the
+`eco` variant in the shift pass, which `make signoff` judges by default (`make eco-second` runs the last two passes,
+`make eco-shift` the shift pass alone). The shift pass (`VCB_ECO_MODE=shift`) leaves `scan_en` and `test_mode`
+free, as the flow's own sessions do, because OpenROAD's timer passes no edge through a clock gate whose test enable
+is held at 1 and so leaves the registers behind the gates untimed in the shift mode's SDC; it changes nothing but
+the hold of scan inputs, giving each scan-mux `B1` input that misses hold `BUFx2` cells by the rule below, and names
+any other hold miss for the sign-off. In run r16 the two functional passes read hold +6.6 ps while the sign-off read
+`scan_in[14]` 0.97 ps short in the shift mode at SS; a free session read the same path at -4.9 ps. The nets that a pass adds have no parasitics until it has routed them, so
 only the second pass judges the first one's changes by their own extraction. Each pass splits by place
 the loads of every net whose routed slew comes within 5% of Liberty's 320 ps (`VCB_ECO_SLEW_MARGIN`), into groups of
 at most 36 (`VCB_ECO_MAX_LOADS`), each group away from the driver getting a buffer of the driver's size at its centre,
