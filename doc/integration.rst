@@ -4,12 +4,13 @@ Integration notes
 The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Every
 copy is the same flat macro of 199.26 x 166.05 um with the same views. These
 notes give what the top-level owner needs beyond the interface document
-(Interface of vcb). Release 1.2 is the routed layout of run r14, the flow's
-route with the ECO stage's two passes, which the views describe. The sign-off
+(Interface of vcb). Release 1.3 is the routed layout of run r16, with the
+registered core reset of the status snapshot (commit 9101fc1); the sign-off
 command reads SIGNOFF PASS on it, but the block is not signed off while the
-project's global-route target is missed (Open items). The RTL of release 1.2
-is that of commit 0ecd66f, from before the registered core reset of the
-status snapshot, whose layout (run r16) has not reached SIGNOFF PASS yet.
+project's global-route target is missed (Open items). The views and figures
+below are still those of release 1.2 (run r14, the RTL of commit 0ecd66f),
+which also read SIGNOFF PASS and missed the same target; ``make signoff``
+writes release 1.3's own views, whose figures these notes do not yet give.
 Every figure below comes from run r14 unless it names another run. The figures that depend on the
 layout stand in one table under Figures.
 

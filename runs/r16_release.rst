@@ -1,11 +1,12 @@
 r16: release 1.3, the registered core reset of the status snapshot
 ===================================================================
 
-Run r16 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
-main with an empty build folder: synthesis to GDS, both ECO passes, the
-sign-off, the project's own checks and the hand-off views. Its RTL is that of
-commit 9101fc1, the one change after the freeze: the control registers'
-status bits and count (``status_rst``) and the snapshot crossing's held copy
+Run r16 was built in a fresh clone of main with an empty build folder by
+``make signoff SIGNOFF_ARGS=--record``, restarted from the stage whose
+script had changed: synthesis to GDS, the ECO stage, the sign-off, and the
+ECO stage's shift pass with a second sign-off. Its RTL is that of commit
+9101fc1, the one change after the freeze: the control registers' status
+bits and count (``status_rst``) and the snapshot crossing's held copy
 (``held_rst``) clear from the core reset registered once on ``core_clk``.
 Synthesis and placement ran at 9101fc1; the clock-tree hook stopped twice
 (below) and the flow went on from the placed database at b9b4732, whose
@@ -96,11 +97,11 @@ hold miss and nothing to change::
 It still ran the detailed router over the whole layout, which rerouted
 parts of it (213 violations after its first iteration, then cleared).
 
-The second pass's layout is the judged ``eco`` variant; the flow's final
-report of it read setup +6.2 ps.
+The second pass's layout was judged first as the ``eco`` variant; the
+flow's final report of it read setup +6.2 ps.
 
-Sign-off
---------
+First sign-off
+--------------
 
 ``make signoff SIGNOFF_ARGS=--record`` at db1544b::
 
@@ -129,35 +130,62 @@ The sign-off's slack check alone on the first pass's layout (``--only slack
 -D variant=eco1``) read the same endpoint at -1.3 ps, so the miss comes from
 the route and not from the second pass.
 
-================================ ================= ======================
-figure                           r14 (release 1.2) r16 (main's RTL)
-================================ ================= ======================
-sign-off                         SIGNOFF PASS, 28  SIGNOFF FAIL, 27 passed
-setup, func SS                   +3.1 ps           +6.2 ps
-hold, worst                      +0.85 ps (shift   -0.97 ps (shift SS)
+Shift pass and the second sign-off
+----------------------------------
+
+A session that sourced ``constraints/shift.sdc`` over the flow's SDC crashed
+OpenROAD (signal 11 in ``enqueueRefPinInputDelays``, af3edf3), and one that
+loaded the shift SDC alone found no path through ``scan_in[14]`` at all:
+OpenROAD's timer passes no edge through a clock gate whose test enable is
+held at 1, so the registers behind the gates go untimed there. With
+``scan_en`` and ``test_mode`` free, as in the flow's own sessions, it read
+the sign-off's miss and one more (99b45a5), and the shift pass, run on the
+second pass's layout (renamed ``eco2``; the functional passes of 99b45a5 do
+what those of db1544b did), buffered both at their scan muxes::
+
+    eco: g_engine[1].u_engine/done_tag[18]$_DFF_P_/D: hold slack -4.9 ps, setup slack 271.2 ps, 2 BUFx2 at g_engine[1].u_engine/done_tag[18]$_DFF_P__scan_mux/B1
+    eco: g_engine[2].u_engine/row_d[0][25]$_DFF_P_/D: hold slack -1.1 ps, setup slack 255.2 ps, 1 BUFx2 at g_engine[2].u_engine/row_d[0][25]$_DFF_P__scan_mux/B1
+
+The route came out clean in five iterations (279, 206, 205, 3, 0; 31
+minutes, peak 27.5 GB), and ``make signoff SIGNOFF_ARGS=--record`` at
+99b45a5 read::
+
+    PASS  slack        42 of 42 items passed, 610 s
+    SIGNOFF PASS vcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is this run's record. This layout is release 1.3.
+
+================================ ================= ====================== =================
+figure                           r14 (release 1.2) r16, functional passes r16 (release 1.3)
+================================ ================= ====================== =================
+sign-off                         SIGNOFF PASS, 28  SIGNOFF FAIL, 27       SIGNOFF PASS, 28
+setup, func SS                   +3.1 ps           +6.2 ps                +6.0 ps
+hold, worst                      +0.85 ps (shift   -0.97 ps (shift SS)    +7.6 ps (shift FF)
                                  FF)
-hold, func SS / FF               +28.8 / +7.1 ps   +32.9 / +8.0 ps
-port skew / clock-pin slew       35.7 / 35.5 ps    37.9 / 30.4 ps
-standard-cell area (sign-off)    8,762 um2         8,776 um2
-cells (final layout)             62,650            62,816
-SLVT share                       18.6%             18.4%
-power, TT workload               66.4 mW           66.4 mW
-IR drop                          1.14%             1.15%
-global route M2 / M3             6.88% / 5.35%     6.76% / 5.65%
-================================ ================= ======================
+hold, shift SS                   not recorded      -0.97 ps               +20.2 ps
+hold, func SS / FF               +28.8 / +7.1 ps   +32.9 / +8.0 ps        +32.8 / +8.3 ps
+port skew / clock-pin slew       35.7 / 35.5 ps    37.9 / 30.4 ps         38.5 / 30.4 ps
+standard-cell area (sign-off)    8,762 um2         8,776 um2              8,776 um2
+cells (final layout)             62,650            62,816                 62,819
+power, TT workload               66.4 mW           66.4 mW                66.4 mW
+IR drop                          1.14%             1.15%                  1.15%
+global route M2 / M3             6.88% / 5.35%     6.76% / 5.65%          6.76% / 5.65%
+================================ ================= ====================== =================
 
 Weaknesses found and not mended
 -------------------------------
 
-* The ECO stage does not time the shift mode, so hold at a scan input is
-  left to the sign-off. This is the one failed item.
+* The shift pass times the scan paths with the test ports free, which is
+  not the sign-off's shift mode (it read -4.9 ps where the sign-off read
+  -0.97 ps), and acts only on misses through a scan mux's scan input.
 * A pass that changes nothing still runs the detailed router over the
   whole layout (31 minutes), and rerouting alone changes the layout.
 * The reset skew bench delays the reset wire only (no gate or clock delay,
   no metastability of ``status_rst`` and ``held_rst``) and works on yosys's
   generic gates, not on the mapped netlist or the layout.
-* The own checks and the views of this layout ran after the sign-off in the
-  same ``make signoff``; their results are not part of this record.
+* The release bars, the own checks and the views of release 1.3 ran after
+  this record was written; their results are not part of it. The own checks
+  and views of the functional passes' layout were stopped for the shift pass.
 
-The routed layout of the ``eco`` variant (``make picture``) is
-``r16_layout.png``.
+The routed layout of release 1.3 (``make picture`` on the ``eco`` variant
+after the shift pass) is ``r16_layout.png``.

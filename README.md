@@ -6,53 +6,50 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![vcb as routed in run r16, with the RTL of main: SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r16_layout.png)
+![vcb as routed in run r16 (release 1.3): SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r16_layout.png)
 
-## Release 1.2 and the RTL of main
+## Release 1.3
 
-Release 1.2 is the layout of run r14 (`runs/r14_release.rst`): every
-`DFFHQN` keeps its cell behind an `AO22x1` scan mux of its own, where release
-1.1 used `SDFHx1`, whose M2 shapes crowded the rows (runs r06 and r11). It was
-built to GDS at commit 38cd77b (run r13), given the ECO stage's first pass at
-commit 5a26bf7 (r13's fourth round) and its second pass, the sign-off and the
-release bars at commit c07e6a6 (run r14), all in one clean checkout with the
-locked limits beside it. Its RTL is that of commit 0ecd66f. The sign-off
-command read SIGNOFF PASS (28 passed) and the release bars SIGNOFF PASS (29
-passed); run r15 (`runs/r15_repeat.rst`) repeated both ECO passes and the
-sign-off from that route with the same layout and figures. Setup met timing
-by 3.1 ps and hold by 0.85 ps. **Release 1.2 is not signed off**, because the
-project's global-route target is missed: 6.88% of M2 gcells and 5.35% of M3
-gcells stand above 90% usage, against 2%, so the project's own congestion
-check fails. That item, missed after twelve attempts (runs r02 to r13),
-stands in `signoff/pending`. Release 1.1 (run r10, `runs/r10_release.rst`,
-`SDFHx1`, commit c3d4ac4) read SIGNOFF PASS too and missed the same target.
+Release 1.3 is the layout of run r16 (`runs/r16_release.rst`). Its RTL
+(commit 9101fc1) differs from release 1.2's in one change after the freeze:
+the control registers' status bits and count, and the snapshot crossing's
+held copy, clear from the core reset registered once on `core_clk`. Before
+it, a core reset that met a snapshot capture could give the ring a status
+word or count that the core never held; now a snapshot captured as
+`core_rst_n` falls is the status from before the reset, whole, or the cleared
+one (Interface of vcb, Resets). The reset skew unit bench shows the old
+registers giving mixed snapshots and the new ones none.
 
-The RTL of main differs from release 1.2's in one change after the freeze
-(commit 9101fc1): the control registers' status bits and count, and the
-snapshot crossing's held copy, clear from the core reset registered once on
-`core_clk`. Before it, a core reset that met a snapshot capture could give the
-ring a status word or count that the core never held; now a snapshot captured
-as `core_rst_n` falls is the status from before the reset, whole, or the
-cleared one (Interface of vcb, Resets). The reset skew unit bench shows the
-old registers giving mixed snapshots and the new ones none. No release
-carries this RTL yet. Run r16 (`runs/r16_release.rst`) built it from
-synthesis through both ECO passes in a fresh clone, and the sign-off command
-read SIGNOFF FAIL with 27 items passed: hold in the shift mode at SS misses
-by 0.97 ps at one scan input (`scan_in[14]` to
-`g_engine[1].u_engine/done_tag[18]`), which the ECO stage of that run did
-not see because it timed the functional mode only. Setup meets timing there
-by 6.2 ps, and every other item of the sign-off passes. The ECO stage's
-shift pass (below), added after that sign-off, has not yet been judged on a
-routed layout.
+Run r16 built it in a fresh clone of main with an empty build folder:
+synthesis and placement at 9101fc1, the clock tree and route at b9b4732, the
+two functional ECO passes at db1544b and the shift pass at 99b45a5; no input
+of the flow to GDS changed after b9b4732 except RTL comments that keep their
+lines. The sign-off after the two functional passes read SIGNOFF FAIL on one
+hold miss at a scan input in the shift mode (-0.97 ps at SS), which those
+passes do not time; the shift pass gave the two scan inputs that it found
+short three `BUFx2` cells at their scan muxes. Its `make signoff
+SIGNOFF_ARGS=--record` then read SIGNOFF PASS (28 passed). Setup meets timing
+by 6.0 ps and hold by 7.6 ps in both modes at SS, TT and FF.
+**The block is not signed off**, because the project's global-route target is
+missed: 6.76% of M2 gcells and 5.65% of M3 gcells stand above 90% usage,
+against 2%, so the project's own congestion check fails. That item, missed
+after twelve attempts (runs r02 to r13), stands in `signoff/pending`.
+SIGNOFF PASS is the sign-off command's verdict only.
 
-The hand-off views in `doc/integration.rst` are those of release 1.2, written
-by run r14 from its layout and the sign-off's extraction, one OpenROAD
-session for each corner: an early and a late Liberty view at each of SS and
-FF. `make check-views` held them within 1.5 ps of the flat timing at every
-port group, against a tolerance of 5 ps. `scan_in` reaches no timing check in
-the functional mode behind its scan mux, so it is a pin without arcs in the
-views; the comparison accepts that only where flat timing has no path
-either.
+The hand-off views in `doc/integration.rst` are still those of release 1.2
+(run r14), written one OpenROAD session for each corner: an early and a late
+Liberty view at each of SS and FF, held within 1.5 ps of the flat timing at
+every port group by `make check-views`, against a tolerance of 5 ps.
+`scan_in` reaches no timing check in the functional mode behind its scan
+mux, so it is a pin without arcs in the views; the comparison accepts that
+only where flat timing has no path either. `make signoff` writes release
+1.3's own views into `build/views`.
+
+Release 1.2 (run r14, `runs/r14_release.rst`, commit c07e6a6, the RTL of
+0ecd66f, setup +3.1 ps, hold +0.85 ps) and release 1.1 (run r10,
+`runs/r10_release.rst`, `SDFHx1`, commit c3d4ac4) are rebuilt from their
+commits. Both read SIGNOFF PASS and missed the same global-route target, so
+neither is signed off.
 
 To rebuild a layout from a clean checkout, with the locked limits in place
 for `signoff lock`:
@@ -83,39 +80,31 @@ locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are those of release 1.2, from run r14 (`runs/r14_release.rst`),
-unless marked. Run r14's layout was built to GDS at commit 38cd77b (run r13)
-and given the ECO stage's two passes and the sign-off at commits 5a26bf7 and
-c07e6a6, which changed no input of the flow to GDS, in one clean checkout;
-its RTL is that of commit 0ecd66f. The bench figures hold for main's RTL too
-(the sign-off bench of run r16). Run r16's layout of main's RTL read setup
-+6.2 ps (func, SS), hold -0.97 ps (shift, SS, one scan input), port skew
-37.9 ps, clock-pin slew 30.4 ps, 66.4 mW, 8,776 um2 of standard cells, IR
-drop 1.15% and 6.76% and 5.65% of M2 and M3 gcells above 90% at global
-route.
+Figures are those of release 1.3, from run r16 (`runs/r16_release.rst`),
+unless marked; release 1.2's are in `runs/r14_release.rst`.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| core_clk setup, both modes, SS/TT/FF | no negative slack | +3.1 ps (func, SS) | met |
-| hold, both modes, SS/TT/FF | no negative slack | +0.85 ps (shift, FF, the scan input of the register whose clock the ECO stage delayed), +7.1 ps (func, FF), +28.8 ps (func, SS) | met |
-| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 35.7 ps (limit 44.4); slew 35.5 ps | met |
-| electrical | Liberty's slew and capacitance | worst net slew 301.3 ps at SS, 301.5 ps at FF (limit 320) | met |
-| cells at synthesis | about 50,000 | 46,301 | met |
+| core_clk setup, both modes, SS/TT/FF | no negative slack | +6.0 ps (func, SS) | met |
+| hold, both modes, SS/TT/FF | no negative slack | +7.6 ps (shift, FF), +8.3 ps (func, FF), +20.2 ps (shift, SS, after the shift pass's buffers), +32.8 ps (func, SS) | met |
+| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 38.5 ps (limit 44.4); slew 30.4 ps | met |
+| electrical | Liberty's slew and capacitance | worst net slew 300.6 ps at SS, 297.5 ps at FF (limit 320) | met |
+| cells at synthesis | about 50,000 | 46,300 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 47.6% placed | met |
 | SLVT share | at most 28% of cells | 18.6% of 62,650 cells (final layout) | met |
-| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 6.88%, M3 5.35%, M4 0.75%, M5 0.96%; release 1.1 (r10) M2 9.31%, M3 5.45%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after twelve attempts, pending |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 6.76%, M3 5.65%, M4 0.77%, M5 0.83%; release 1.2 (r14) M2 6.88%, M3 5.35%; release 1.1 (r10) M2 9.31%, M3 5.45%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after twelve attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
-| static IR drop | at most 3% per rail | 1.14% (8.0 mV), fed at the assumed M8 crossings | met |
+| static IR drop | at most 3% per rail | 1.15% (8.1 mV), fed at the assumed M8 crossings | met |
 | power | on the workload at the signed-off period | 66.4 mW at TT, 47.4 mW of it the macros' stated power | measured |
 | DRC, LVS | sign-off decks | 0 violations on 68 of 340 windows; LVS by tracing metal to pins | met as far as run |
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
-| gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass; RTL match proves 34,008 of 34,024 points and rests 16 on random cycles (Status) | met |
-| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty within 1.4 ps at every port group, SS and FF, early and late (views of run r10, characterised) | met |
+| gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass; RTL match proves 34,014 of 34,030 points and rests 16 on random cycles (Status) | met |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | release 1.2's views (r14): abstract and SDC match; Liberty within 1.5 ps at every port group, SS and FF, early and late | met for release 1.2 |
 
 ## Layout of the repository
 
@@ -180,7 +169,8 @@ r16's sign-off failed on a shift-mode hold miss at `scan_in[14]` that they
 had not seen. The third pass times the scan paths with `scan_en` and
 `test_mode` free, as the flow does (OpenROAD's timer passes no edge through a
 clock gate whose test enable is held at 1), and gives each scan input that
-misses hold `BUFx2` cells at its scan mux, off the functional path. A pass
+misses hold `BUFx2` cells at its scan mux, off the functional path (run r16:
+three cells at two scan inputs, after which the sign-off passed). A pass
 that changes nothing still runs the detailed router over the whole layout (31
 minutes in run r16).
 
@@ -206,7 +196,7 @@ release 1.1 (run r10), covered the shift mode too for release 1.2 (run r14):
 no crossing unlisted and no register clocked outside the SDC's clocks.
 
 Not fully checked: the sign-off's comparison of the synthesized netlist with
-the RTL proves 34,008 of its 34,024 compare points and rests the other 16
+the RTL proves 34,014 of its 34,030 compare points (run r16) and rests the other 16
 (tile-buffer data bits 31 and 63 of each bank, which the write data holds at
 0) on 64 random runs of 20,000 cycles, so the table's "pass" for it is not a
 full proof. The Liberty views cover the functional mode only; the shift mode

@@ -36,8 +36,9 @@ variant: both ECO passes, the sign-off, own checks and views. r16 is one
 ``make signoff`` in a fresh clone of main with an empty build folder, with
 the RTL of commit 9101fc1: synthesis and placement at 9101fc1, the clock tree
 and routes at b9b4732 (two stops of the clock-tree hook mended), both ECO
-passes, the sign-off, own checks and views at db1544b (a first pair of
-passes with the split rule of b9b4732 was stopped in its second pass).
+passes and the first sign-off (SIGNOFF FAIL) at db1544b (a first pair of
+passes with the split rule of b9b4732 was stopped in its second pass), then
+the ECO stage's shift pass and the second sign-off at 99b45a5.
 r05 was built in a clean
 checkout, each stage from the commit current when it started: placement from
 caca283, clock tree and routing from 2a3bc5b, sign-off from 5f5868c; no input
@@ -60,4 +61,4 @@ of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 | r13 | trial r11b (DFFHQN with an AO22 scan mux) from its global route to GDS, then four ECO rounds, three judged by the whole sign-off (first: SIGNOFF FAIL on slack, clocks and crossings; third: SIGNOFF FAIL on setup, 27 passed; fourth: SIGNOFF FAIL on setup); release 1.2 not made | -6.2 (func, SS, third ECO), -14.1 (fourth) | -14.6 (third) | +5.0 (third ECO) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r13](r13_release.rst) |
 | r14 | release 1.2: the ECO stage's second pass on r13's fourth round (one buffer sized up), whole sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS), own checks and views | +3.1 (func, SS) | 0 | +0.85 (shift, FF) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r14](r14_release.rst) |
 | r15 | release 1.2 repeated from r13's route in a fresh clone: both ECO passes (layout equal to r14's line for line), whole sign-off (SIGNOFF PASS, figures equal to r14's), own checks and views | +3.1 (func, SS) | 0 | +0.85 (shift, FF) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r15](r15_repeat.rst) |
-| r16 | main's RTL with the registered core reset of the status snapshot: synthesis to GDS, both ECO passes (split buffers within 10 um of their drivers), whole sign-off (SIGNOFF FAIL: hold at scan_in[14] in the shift mode, -0.97 ps at SS) | +6.2 (func, SS) | 0 | -0.97 (shift, SS) | 0; M2 6.76%, M3 5.65% above 90% | 0 on 68 of 340 windows | 8,776 | [r16](r16_release.rst) |
+| r16 | release 1.3, main's RTL with the registered core reset of the status snapshot: synthesis to GDS, two functional ECO passes (split buffers within 10 um of their drivers), sign-off (SIGNOFF FAIL: hold at scan_in[14] in the shift mode, -0.97 ps at SS), the ECO stage's shift pass (3 buffers at two scan inputs), sign-off (SIGNOFF PASS) | +6.0 (func, SS) | 0 | +7.6 (shift, FF); -0.97 (shift, SS) before the shift pass | 0; M2 6.76%, M3 5.65% above 90% | 0 on 68 of 340 windows | 8,776 | [r16](r16_release.rst) |
