@@ -94,7 +94,7 @@ unless marked; release 1.2's are in `runs/r14_release.rst`.
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 47.6% placed | met |
-| SLVT share | at most 28% of cells | 18.6% of 62,650 cells (final layout) | met |
+| SLVT share | at most 28% of cells | 18.4% of 62,819 cells (final layout) | met |
 | global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 6.76%, M3 5.65%, M4 0.77%, M5 0.83%; release 1.2 (r14) M2 6.88%, M3 5.35%; release 1.1 (r10) M2 9.31%, M3 5.45%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after twelve attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
@@ -192,7 +192,7 @@ vertical while M5 stays near 1%.
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
 none), and the SRAMs' insides (black boxes taken as their LEF pins). The
 sign-off's crossing search, which covered the functional mode only for
-release 1.1 (run r10), covered the shift mode too for release 1.2 (run r14):
+release 1.1 (run r10), covered the shift mode too for releases 1.2 and 1.3 (runs r14 and r16):
 no crossing unlisted and no register clocked outside the SDC's clocks.
 
 Not fully checked: the sign-off's comparison of the synthesized netlist with
