@@ -154,6 +154,17 @@ minutes, peak 27.5 GB), and ``make signoff SIGNOFF_ARGS=--record`` at
     SIGNOFF PASS vcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``runs/signoff.csv`` is this run's record. This layout is release 1.3.
+The release bars, run once on it (``signoff run signoff/vcb.toml --release``,
+6 threads, beside the own checks), read SIGNOFF PASS, 29 passed.
+
+The own checks that ``make signoff`` ran after the command, each with its
+spoiled twin failing: floorplan (47.6% placed, chains 678 to 679 flops),
+SLVT share (18.4% of 62,819 cells), scan (16 chains shift through, 0.15%
+apart) and reset pass; congestion fails as counted at global route::
+
+    check_congestion: M2      79633       5384   6.76%         0
+    check_congestion: M3      79487       4491   5.65%         0
+    check_congestion: FAIL, overflow or more than 2% of gcells above 90% usage on M2 to M5
 
 ================================ ================= ====================== =================
 figure                           r14 (release 1.2) r16, functional passes r16 (release 1.3)
@@ -183,9 +194,14 @@ Weaknesses found and not mended
 * The reset skew bench delays the reset wire only (no gate or clock delay,
   no metastability of ``status_rst`` and ``held_rst``) and works on yosys's
   generic gates, not on the mapped netlist or the layout.
-* The release bars, the own checks and the views of release 1.3 ran after
-  this record was written; their results are not part of it. The own checks
-  and views of the functional passes' layout were stopped for the shift pass.
+* The hand-off views of release 1.3 were not written. ``make -j4 views`` in
+  the same ``make signoff`` stopped in ``liberty_view.tcl``: the driver's slew
+  at the data inputs reads 10.73 to 62.40 ps at SS and 5.01 to 28.35 ps at FF,
+  outside the characterised 6 to 50 ps and 3 to 25 ps (run r14's largest,
+  at ``dig_tready``, were 48 and 22 ps). The shift-mode SDCs and the
+  comparison were not made either.
+* The own checks and views of the functional passes' layout were stopped for
+  the shift pass.
 
 The routed layout of release 1.3 (``make picture`` on the ``eco`` variant
 after the shift pass) is ``r16_layout.png``.

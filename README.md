@@ -42,8 +42,12 @@ Liberty view at each of SS and FF, held within 1.5 ps of the flat timing at
 every port group by `make check-views`, against a tolerance of 5 ps.
 `scan_in` reaches no timing check in the functional mode behind its scan
 mux, so it is a pin without arcs in the views; the comparison accepts that
-only where flat timing has no path either. `make signoff` writes release
-1.3's own views into `build/views`.
+only where flat timing has no path either. Release 1.3's own views were not
+written: in run r16's `make signoff` the Liberty characterisation stopped,
+because the driver's slew at one data input (62.4 ps at SS, 28.4 ps at FF,
+against 48 and 22 ps at `dig_tready` in run r14) lies outside the input
+slews that `scripts/liberty_view.tcl` characterises (6 to 50 ps at SS, 3 to
+25 ps at FF). The hand-off views target stays open for release 1.3.
 
 Release 1.2 (run r14, `runs/r14_release.rst`, commit c07e6a6, the RTL of
 0ecd66f, setup +3.1 ps, hold +0.85 ps) and release 1.1 (run r10,
@@ -104,7 +108,7 @@ unless marked; release 1.2's are in `runs/r14_release.rst`.
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
 | gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass; RTL match proves 34,014 of 34,030 points and rests 16 on random cycles (Status) | met |
-| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | release 1.2's views (r14): abstract and SDC match; Liberty within 1.5 ps at every port group, SS and FF, early and late | met for release 1.2 |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | release 1.2's views (r14): abstract and SDC match; Liberty within 1.5 ps at every port group, SS and FF, early and late; release 1.3 (r16): characterisation stopped, an input slew of 62.4 ps at SS outside the characterised 6 to 50 ps | met for release 1.2, open for release 1.3 |
 
 ## Layout of the repository
 
