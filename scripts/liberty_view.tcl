@@ -166,10 +166,10 @@ foreach port $data_inputs {
 }
 set data_inputs $timed_inputs
 
-# The input slews bracket the slews that the driver of the constraints gives at the data pins, about 12 ps at SS and
-# 6 ps at FF and up to 48 ps and 22 ps at dig_tready, and the end of this script checks them. The loads bracket the
-# 2 fF of the constraints.
-set slews [dict get {SS {6 12 25 50} FF {3 6 12 25}} $corner]
+# The input slews bracket the slews that the driver of the constraints gives at the data pins, about 11 ps at SS and
+# 5 ps at FF and up to 62 ps and 28 ps at one input in run r16 (48 and 22 ps at dig_tready in run r14), and the end of
+# this script checks them. The loads bracket the 2 fF of the constraints.
+set slews [dict get {SS {8 16 32 64} FF {4 8 16 32}} $corner]
 set loads {1 2 4 8}
 set sample_inputs {}
 set sample_outputs {}
