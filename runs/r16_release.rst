@@ -166,6 +166,21 @@ apart) and reset pass; congestion fails as counted at global route::
     check_congestion: M3      79487       4491   5.65%         0
     check_congestion: FAIL, overflow or more than 2% of gcells above 90% usage on M2 to M5
 
+The views stopped in that ``make signoff``: ``liberty_view.tcl`` found the
+driver's slew at the data inputs at 10.73 to 62.40 ps at SS and 5.01 to
+28.35 ps at FF, outside the characterised 6 to 50 and 3 to 25 ps (run r14's
+largest, at ``dig_tready``, were 48 and 22 ps), so the shift-mode SDCs and
+the comparison were not made either. With the input slews widened to 8 to
+64 ps and 4 to 32 ps (e7c19a9), ``make -j4 views`` (7 minutes) and ``make -j4
+-k check-views check-views-fails`` passed on the same layout::
+
+    compare_views: liberty SS dig_tready     hold                   view   272.8 ps | slack    44.1 ps (view)    41.6 ps (flat) | difference   +2.5 to   +2.5 ps
+    compare_views: sdc func SS: 790 port checks equal to the sign-off's, 16 on shared endpoints, 0 beyond 0.5 ps, largest difference -0.01 ps
+    compare_views: PASS
+
+Every port group lies within 2.5 ps of flat timing, against 5 ps, and the
+four spoiled copies of ``check-views-fails`` each failed for their reason.
+
 ================================ ================= ====================== =================
 figure                           r14 (release 1.2) r16, functional passes r16 (release 1.3)
 ================================ ================= ====================== =================
@@ -194,12 +209,8 @@ Weaknesses found and not mended
 * The reset skew bench delays the reset wire only (no gate or clock delay,
   no metastability of ``status_rst`` and ``held_rst``) and works on yosys's
   generic gates, not on the mapped netlist or the layout.
-* The hand-off views of release 1.3 were not written. ``make -j4 views`` in
-  the same ``make signoff`` stopped in ``liberty_view.tcl``: the driver's slew
-  at the data inputs reads 10.73 to 62.40 ps at SS and 5.01 to 28.35 ps at FF,
-  outside the characterised 6 to 50 ps and 3 to 25 ps (run r14's largest,
-  at ``dig_tready``, were 48 and 22 ps). The shift-mode SDCs and the
-  comparison were not made either.
+* The integration notes' figures were not brought to this layout.
+
 * The own checks and views of the functional passes' layout were stopped for
   the shift pass.
 

@@ -36,18 +36,23 @@ against 2%, so the project's own congestion check fails. That item, missed
 after twelve attempts (runs r02 to r13), stands in `signoff/pending`.
 SIGNOFF PASS is the sign-off command's verdict only.
 
-The hand-off views in `doc/integration.rst` are still those of release 1.2
-(run r14), written one OpenROAD session for each corner: an early and a late
-Liberty view at each of SS and FF, held within 1.5 ps of the flat timing at
-every port group by `make check-views`, against a tolerance of 5 ps.
-`scan_in` reaches no timing check in the functional mode behind its scan
-mux, so it is a pin without arcs in the views; the comparison accepts that
-only where flat timing has no path either. Release 1.3's own views were not
-written: in run r16's `make signoff` the Liberty characterisation stopped,
-because the driver's slew at one data input (62.4 ps at SS, 28.4 ps at FF,
-against 48 and 22 ps at `dig_tready` in run r14) lies outside the input
-slews that `scripts/liberty_view.tcl` characterises (6 to 50 ps at SS, 3 to
-25 ps at FF). The hand-off views target stays open for release 1.3.
+The hand-off views of release 1.3 were written from its layout and the
+sign-off's extraction, one OpenROAD session for each corner: an early and a
+late Liberty view at each of SS and FF, characterised from the block's own
+flat timing with the block's derates and the clock pin's driver. In run r16's
+`make signoff` the characterisation first stopped, because the driver's slew
+at one data input (62.4 ps at SS, 28.4 ps at FF) lay outside the input slews
+that `scripts/liberty_view.tcl` characterised (6 to 50 ps and 3 to 25 ps);
+with 8 to 64 ps and 4 to 32 ps (commit e7c19a9, `runs/r16_release.rst`)
+`make -j4 views` and `make -j4 -k check-views check-views-fails` passed on
+the same layout: the Liberty views lie within 2.5 ps of the flat timing at
+every port group (`dig_tready` hold at SS the largest), against a tolerance
+of 5 ps, the abstract and the hand-off SDCs match the layout and the
+sign-off's port checks, and each spoiled copy fails. `scan_in` reaches no
+timing check in the functional mode behind its scan mux, so it is a pin
+without arcs in the views; the comparison accepts that only where flat
+timing has no path either. The integration notes' figures are still
+release 1.2's (run r14).
 
 Release 1.2 (run r14, `runs/r14_release.rst`, commit c07e6a6, the RTL of
 0ecd66f, setup +3.1 ps, hold +0.85 ps) and release 1.1 (run r10,
@@ -108,7 +113,7 @@ unless marked; release 1.2's are in `runs/r14_release.rst`.
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
 | gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass; RTL match proves 34,014 of 34,030 points and rests 16 on random cycles (Status) | met |
-| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | release 1.2's views (r14): abstract and SDC match; Liberty within 1.5 ps at every port group, SS and FF, early and late; release 1.3 (r16): characterisation stopped, an input slew of 62.4 ps at SS outside the characterised 6 to 50 ps | met for release 1.2, open for release 1.3 |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty within 2.5 ps at every port group, SS and FF, early and late (views of run r16, characterised with the input slews widened after the first attempt stopped) | met |
 
 ## Layout of the repository
 
