@@ -28,7 +28,9 @@ lines. The sign-off after the two functional passes read SIGNOFF FAIL on one
 hold miss at a scan input in the shift mode (-0.97 ps at SS), which those
 passes do not time; the shift pass gave the two scan inputs that it found
 short three `BUFx2` cells at their scan muxes. Its `make signoff
-SIGNOFF_ARGS=--record` then read SIGNOFF PASS (28 passed). Setup meets timing
+SIGNOFF_ARGS=--record` then read SIGNOFF PASS (28 passed), and the release
+bars (`signoff run signoff/vcb.toml --release`), run once on the same layout,
+read SIGNOFF PASS (29 passed). Setup meets timing
 by 6.0 ps and hold by 7.6 ps in both modes at SS, TT and FF.
 **The block is not signed off**, because the project's global-route target is
 missed: 6.76% of M2 gcells and 5.65% of M3 gcells stand above 90% usage,
