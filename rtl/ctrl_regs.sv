@@ -33,7 +33,8 @@ module ctrl_regs
   // that took it straight could keep some bits and clear others at that edge,
   // and a snapshot capture in the next cycle would pass the mixed word on: the
   // status registers clear from a copy registered on clk, one register whose
-  // single value every bit sees
+  // single value every bit sees; their other inputs, root_taken among them,
+  // are formed without rst
   always_ff @(posedge clk) begin
     status_rst <= rst;
   end

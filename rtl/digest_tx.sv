@@ -34,14 +34,19 @@ module digest_tx
 
   logic out_valid;
   logic out_clk;
-  logic take;
+  logic transfer;
   logic bypass;
   logic push;
   logic pop;
   logic out_load;
 
   assign queue_empty = ~|entry_valid;
-  assign take = dig_tvalid & dig_tready;
+
+  // the core's own view of a transfer at the port, without the reset gating of
+  // dig_tvalid: rst rises at any time within a cycle, so through that gate it
+  // would reach the registers below and in ctrl_regs as untimed data, and two
+  // of them could disagree at the edge it meets
+  assign transfer = out_valid & dig_tready;
 
   // the queue is bypassed only into an empty output pair
   assign bypass = in_valid & queue_empty & ~out_valid;
@@ -134,13 +139,16 @@ module digest_tx
       digest_taken <= 1'b0;
     end else begin
       out_valid <= out_load | (out_valid & ~dig_tready);
-      digest_taken <= take;
+      digest_taken <= transfer;
     end
   end
 
+  // the port falls in the cycle in which core_rst_n falls
   assign dig_tvalid = out_valid & ~rst;
 
-  // ctrl_regs needs the root in its own transfer cycle, so this pulse is not registered
-  assign root_taken = take & dig_tlast;
+  // ctrl_regs needs the root in its own transfer cycle, so this pulse is not
+  // registered; a root at the port in the cycle in which core_rst_n falls counts
+  // as sent, in busy and done alike, whether or not the sink saw dig_tvalid
+  assign root_taken = transfer & dig_tlast;
 
 endmodule
