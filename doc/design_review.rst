@@ -97,10 +97,12 @@ First review
      - medium
      - Status and error count cross together in one snapshot, whose held
        copy and status registers clear from the core reset registered on
-       ``core_clk``.
+       ``core_clk``. The status registers see the root's transfer without
+       the reset gating of ``dig_tvalid``.
      - ``test=status`` (status polled at every ring-cycle offset); reset
        skew unit bench (a core reset at each capture, with its own arrival
-       time at every register)
+       time at every register, and roots transferred at the edge that the
+       reset meets)
    * - DR-11
      - Feeding the first step's message word from the job bus adds about
        145 ps to the add-step loop.

@@ -309,7 +309,10 @@ A reset of one domain alone leaves the other domain running:
   ``core_clk`` rising edge after ``core_rst_n`` fell shows busy and done low
   and ``ERRORS`` 0. One captured at the first edge shows the status from
   before the reset, whole, and one captured at the second edge shows either
-  that status or the cleared one. A start that the core had not taken
+  that status or the cleared one. A root at the digest port with
+  ``dig_tready`` high in the cycle in which ``core_rst_n`` falls counts as
+  sent in that status (busy low, done high), whether or not the sink took
+  it. A start that the core had not taken
   when ``core_rst_n`` fell is carried out once after the core reset ends. A
   start that the core had taken is lost with the abandoned batch if the ring
   node sees it acknowledged, and is otherwise carried out once more after the

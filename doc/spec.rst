@@ -257,7 +257,9 @@ The control registers' status bits and count, and the snapshot's held copy,
 clear from the core reset registered once more on ``core_clk``. The
 synchronized reset rises at any time in a cycle, and these registers feed a
 capture that is not clocked again for many cycles, so each group must see one
-value of its reset at an edge.
+value of its reset at an edge. For the same reason no input of the status
+registers carries the synchronized reset: the root's transfer reaches them from
+``out_valid`` and ``dig_tready``, ahead of the gating of ``dig_tvalid``.
 
 Scan and clock gating
 ---------------------

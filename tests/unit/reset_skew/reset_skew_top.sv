@@ -1,4 +1,6 @@
-module reset_skew_top (
+module reset_skew_top
+  import vcb_pkg::*;
+(
   input  logic        core_clk,
   input  logic        rst,
   input  logic        ring_clk,
@@ -6,9 +8,14 @@ module reset_skew_top (
   input  logic        scan_en,
   input  logic        start_request,
   input  logic [4:0]  start_height,
-  input  logic        root_taken,
+  input  logic        in_valid,
+  input  logic        in_last,
+  input  logic        dig_tready,
   input  logic [1:0]  element_errors,
   input  logic        tlast_error,
+  output logic        dig_tvalid,
+  output logic        dig_tlast,
+  output logic        digest_taken,
   output logic        batch_start,
   output logic [4:0]  batch_height,
   output logic        busy,
@@ -20,6 +27,26 @@ module reset_skew_top (
   output logic        request_rise,
   output logic        arrival
 );
+
+  logic root_taken;
+
+  // digests are left constant, so synthesis drops the data registers and keeps the queue control
+  digest_tx u_digest (
+    .clk(core_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_valid(in_valid),
+    .in_digest(DIGEST_W'(0)),
+    .in_tag(TAG_W'(0)),
+    .in_last(in_last),
+    .dig_tdata(),
+    .dig_tuser(),
+    .dig_tvalid(dig_tvalid),
+    .dig_tlast(dig_tlast),
+    .dig_tready(dig_tready),
+    .digest_taken(digest_taken),
+    .root_taken(root_taken)
+  );
 
   ctrl_regs u_regs (
     .clk(core_clk),

@@ -1,4 +1,4 @@
-# yosys -c tests/unit/reset_skew/synth.tcl, with SKEW_RTL (folder of ctrl_regs.sv and vcb_snapshot_cdc.sv) and SKEW_BUILD
+# yosys -c tests/unit/reset_skew/synth.tcl, with SKEW_RTL (folder of ctrl_regs.sv, vcb_snapshot_cdc.sv and digest_tx.sv) and SKEW_BUILD
 yosys -import
 
 set root [file normalize [file join [file dirname [info script]] .. .. ..]]
@@ -9,7 +9,7 @@ file mkdir $build
 
 read_verilog -sv -lib $root/tb/cells/ICGx1_ASAP7_75t_R.sv
 read_slang $root/rtl/vcb_pkg.sv $root/rtl/vcb_clock_gate.sv $root/rtl/vcb_sync.sv \
-  $units/ctrl_regs.sv $units/vcb_snapshot_cdc.sv $here/reset_skew_top.sv --top reset_skew_top
+  $units/ctrl_regs.sv $units/vcb_snapshot_cdc.sv $units/digest_tx.sv $here/reset_skew_top.sv --top reset_skew_top
 hierarchy -check -top reset_skew_top
 
 # generic gates

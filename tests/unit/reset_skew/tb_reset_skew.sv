@@ -2,6 +2,8 @@
 
 module tb_reset_skew;
 
+  import vcb_pkg::*;
+
   parameter int SINKS = 1;
 
   localparam realtime CORE_PERIOD = 888.9;
@@ -23,9 +25,14 @@ module tb_reset_skew;
   logic        scan_en;
   logic        start_request;
   logic [4:0]  start_height;
-  logic        root_taken;
+  logic        in_valid;
+  logic        in_last;
+  logic        dig_tready;
   logic [1:0]  element_errors;
   logic        tlast_error;
+  logic        dig_tvalid;
+  logic        dig_tlast;
+  logic        digest_taken;
   logic        batch_start;
   logic [4:0]  batch_height;
   logic        busy;
@@ -60,9 +67,14 @@ module tb_reset_skew;
     .scan_en(scan_en),
     .start_request(start_request),
     .start_height(start_height),
-    .root_taken(root_taken),
+    .in_valid(in_valid),
+    .in_last(in_last),
+    .dig_tready(dig_tready),
     .element_errors(element_errors),
     .tlast_error(tlast_error),
+    .dig_tvalid(dig_tvalid),
+    .dig_tlast(dig_tlast),
+    .digest_taken(digest_taken),
     .batch_start(batch_start),
     .batch_height(batch_height),
     .busy(busy),
@@ -75,10 +87,11 @@ module tb_reset_skew;
     .arrival(arrival)
   );
 
-  // the same status registers in RTL, reset two core_clk edges late, so their words at the first and second edge
-  // after the fall are those the block held before the reset took effect
+  // the same digest port and status registers in RTL, reset two core_clk edges late, so their words at the first
+  // and second edge after the fall are those the block held before the reset took effect
   logic        reference_rst_first;
   logic        reference_rst;
+  logic        reference_root_taken;
   logic [5:0]  reference_status;
   logic [15:0] reference_count;
 
@@ -87,12 +100,29 @@ module tb_reset_skew;
     reference_rst <= reference_rst_first;
   end
 
+  digest_tx u_reference_digest (
+    .clk(core_clk),
+    .rst(reference_rst),
+    .scan_en(scan_en),
+    .in_valid(in_valid),
+    .in_digest(DIGEST_W'(0)),
+    .in_tag(TAG_W'(0)),
+    .in_last(in_last),
+    .dig_tdata(),
+    .dig_tuser(),
+    .dig_tvalid(),
+    .dig_tlast(),
+    .dig_tready(dig_tready),
+    .digest_taken(),
+    .root_taken(reference_root_taken)
+  );
+
   ctrl_regs u_reference (
     .clk(core_clk),
     .rst(reference_rst),
     .start_request(start_request),
     .start_height(start_height),
-    .root_taken(root_taken),
+    .root_taken(reference_root_taken),
     .element_errors(element_errors),
     .tlast_error(tlast_error),
     .batch_start(),
@@ -151,6 +181,7 @@ module tb_reset_skew;
   int      rebuild_edge;
   int      aimed_edge;
   int      aimed_hits;
+  bit      root_reset;
 
   // core_clk edges and captures, with the words held before the edge
   int          edges;
@@ -163,6 +194,7 @@ module tb_reset_skew;
   logic [21:0] capture_word;
   logic [21:0] capture_reference;
   bit          capture_straddled;
+  bit          capture_root;
 
   always @(posedge core_clk) begin
     edges++;
@@ -177,6 +209,7 @@ module tb_reset_skew;
       capture_word = {status_bits, error_count};
       capture_reference = {reference_status, reference_count};
       capture_straddled = fallen && arrival_first < $realtime && $realtime < arrival_last;
+      capture_root = root_reset;
       if (fallen && capture_edge == aimed_edge) begin
         aimed_hits++;
       end
@@ -201,9 +234,14 @@ module tb_reset_skew;
   int mixed_snapshots [3];
   int straddled_snapshots;
   int straddled_mixed;
+  int root_snapshots [3];
+  int root_whole [3];
+  int root_zero [3];
+  int root_mixed [3];
+  int root_lost [3];
 
   task automatic judge(input int kind, input int edge_after, input logic [21:0] word, input logic [21:0] held,
-                       input logic [21:0] reference, input bit straddled, input int unseen);
+                       input logic [21:0] reference, input bit straddled, input bit root, input int unseen);
     bit          pass;
     logic [21:0] expected;
     string       rule;
@@ -232,6 +270,17 @@ module tb_reset_skew;
         mixed_snapshots[kind]++;
         straddled_mixed += straddled;
       end
+      if (root) begin
+        root_snapshots[kind]++;
+        if (word === reference) begin
+          root_whole[kind]++;
+        end else if (word === 22'd0) begin
+          root_zero[kind]++;
+        end else if ({word[21:18], word[15:0]} === {reference[21:18], reference[15:0]}) begin
+          root_mixed[kind] += (word[17] === word[16]);
+          root_lost[kind] += (word[17:16] === 2'b01);
+        end
+      end
       // the held copy clears from a register that takes the reset at the first edge at the soonest
       expected = reference;
       pass = (word === reference) || (kind == KIND_SECOND && word === 22'd0);
@@ -257,6 +306,7 @@ module tb_reset_skew;
     logic [21:0] held;
     logic [21:0] reference;
     bit          straddled;
+    bit          root;
     int          unseen;
     if (checking && arrival === 1'b1) begin
       kind = capture_kind;
@@ -264,10 +314,11 @@ module tb_reset_skew;
       held = capture_word;
       reference = capture_reference;
       straddled = capture_straddled;
+      root = capture_root;
       unseen = captures_unseen;
       captures_unseen = 0;
       #1;
-      judge(kind, edge_after, {snapshot_status, snapshot_count}, held, reference, straddled, unseen);
+      judge(kind, edge_after, {snapshot_status, snapshot_count}, held, reference, straddled, root, unseen);
     end
   end
 
@@ -293,6 +344,45 @@ module tb_reset_skew;
     start_request = 1'b0;
   endtask
 
+  // digests in the queue and the output pair, counted as the dispatcher counts its credits
+  int occupancy;
+
+  always @(posedge core_clk) begin
+    occupancy = occupancy + int'(in_valid === 1'b1) - int'(digest_taken === 1'b1);
+  end
+
+  // memory writer
+  bit sink_random;
+
+  task automatic drive_sink();
+    while (!finished) begin
+      @(negedge core_clk);
+      if (sink_random) begin
+        dig_tready = (draw(0, 3) != 0);
+      end
+    end
+  endtask
+
+  task automatic send_digests(input int count, input bit root);
+    for (int i = 1; i <= count; i++) begin
+      while (occupancy >= RESULT_ENTRIES) begin
+        @(negedge core_clk);
+      end
+      in_valid = 1'b1;
+      in_last = root && i == count;
+      @(negedge core_clk);
+      in_valid = 1'b0;
+      in_last = 1'b0;
+      core_cycles(draw(0, 3));
+    end
+  endtask
+
+  task automatic wait_sent();
+    while (occupancy != 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
   bit streaming;
 
   task automatic error_stream();
@@ -303,13 +393,32 @@ module tb_reset_skew;
     element_errors = 2'd0;
   endtask
 
+  // the tree's output valid is a register, so it may still be high in the cycle in which the pin falls
+  task automatic digest_stream();
+    while (streaming && core_rst_n) begin
+      in_valid = (occupancy < RESULT_ENTRIES) && draw(0, 1) == 1;
+      @(negedge core_clk);
+    end
+    in_valid = 1'b0;
+  endtask
+
+  task automatic error_cycles(input int cycles);
+    repeat (cycles) begin
+      element_errors = 2'(draw(0, 2));
+      @(negedge core_clk);
+    end
+    element_errors = 2'd0;
+  endtask
+
   // a live status with many bits set: a batch running, finished or refused, with errors counted
+  int scenario;
+
   task automatic build_status(input int trial);
-    int scenario;
     int cycles;
     scenario = draw(0, 2);
     @(negedge core_clk);
     rebuild_edge = edges + 1;
+    sink_random = 1'b1;
     if (scenario == 2) begin
       pulse_start((draw(0, 1) == 1) ? 5'(draw(0, 6)) : 5'(draw(21, 31)));
     end else begin
@@ -320,30 +429,60 @@ module tb_reset_skew;
       pulse_start(5'(draw(0, 31)));
     end
     cycles = (trial % 16 == 15) ? draw(1, 24000) : draw(1, 700);
-    repeat (cycles) begin
-      element_errors = 2'(draw(0, 2));
-      @(negedge core_clk);
+    if (scenario == 2) begin
+      error_cycles(cycles);
+    end else begin
+      fork
+        error_cycles(cycles);
+        send_digests(draw(0, 12), 1'b0);
+      join
     end
-    element_errors = 2'd0;
     if (draw(0, 3) != 0) begin
       tlast_error = 1'b1;
       @(negedge core_clk);
       tlast_error = 1'b0;
     end
+
+    // a quarter of the roots are still in the queue or at the port when the pin falls
     if (scenario == 1) begin
-      root_taken = 1'b1;
-      @(negedge core_clk);
-      root_taken = 1'b0;
+      send_digests(draw(1, 4), 1'b1);
+      if (draw(0, 3) != 0) begin
+        wait_sent();
+      end
     end
   endtask
 
+  // a running batch whose root waits at the port with dig_tready low; errors are always counted, so that busy and
+  // done both low cannot pass for the cleared word
+  task automatic build_waiting_root();
+    @(negedge core_clk);
+    rebuild_edge = edges + 1;
+    sink_random = 1'b1;
+    pulse_start(5'(draw(7, 20)));
+    core_cycles(2);
+    fork
+      error_cycles(draw(1, 300));
+      send_digests(draw(0, 12), 1'b0);
+    join
+    element_errors = 2'(draw(1, 2));
+    @(negedge core_clk);
+    element_errors = 2'd0;
+    wait_sent();
+    sink_random = 1'b0;
+    dig_tready = 1'b0;
+    send_digests(1, 1'b1);
+  endtask
+
   // the pin falls so that the chosen edge after the fall is the next capture, and for the first edge mostly
-  // between the first and the last sink arrival
-  task automatic skewed_reset();
+  // between the first and the last sink arrival; with a root waiting, dig_tready rises in the cycle of the fall,
+  // before or after it, so the root goes out at the first edge
+  task automatic skewed_reset(input bit root);
     int      seen;
     int      choice;
     int      offset;
+    realtime first_edge;
     realtime fall;
+    realtime ready;
     realtime shortest;
     realtime longest;
     shortest = SKEW_MAX;
@@ -356,22 +495,47 @@ module tb_reset_skew;
     seen = captures;
     wait (captures > seen);
     choice = draw(0, 9);
-    aimed_edge = (choice < 5) ? 1 : (choice < 8) ? 2 : choice - 5;
-    if (aimed_edge == 1 && longest > shortest && draw(0, 4) != 0) begin
+    if (root) begin
+      aimed_edge = (choice < 3) ? 1 : 2;
+    end else begin
+      aimed_edge = (choice < 5) ? 1 : (choice < 8) ? 2 : choice - 5;
+    end
+    if ((aimed_edge == 1 || root) && longest > shortest && draw(0, 4) != 0) begin
       offset = draw(int'(shortest), int'(longest) - 1);
     end else if (aimed_edge == 1) begin
       offset = draw(1, SKEW_MAX);
     end else begin
       offset = draw(1, 887);
     end
-    fall = off_grid(capture_time + capture_spacing - (aimed_edge - 1) * CORE_PERIOD - offset);
+    first_edge = capture_time + capture_spacing - (aimed_edge - 1) * CORE_PERIOD;
+    fall = off_grid(first_edge - offset);
+    ready = root ? off_grid(first_edge - draw(1, 880)) : fall;
+    if (root) begin
+      check(dig_tvalid === 1'b1 && dig_tlast === 1'b1 && dig_tready === 1'b0, "a root waits at the port before the reset");
+    end
+    if (root && ready < fall) begin
+      wait_until(ready);
+      dig_tready = 1'b1;
+    end
+
     wait_until(fall);
     fallen = 1'b1;
     fall_edges = edges;
     rebuild_edge = 0;
+    root_reset = root;
     arrival_first = fall + shortest;
     arrival_last = fall + longest;
     core_rst_n = 1'b0;
+
+    if (root) begin
+      if (ready >= fall) begin
+        wait_until(ready);
+        dig_tready = 1'b1;
+      end
+      @(posedge core_clk);
+      #1;
+      check(reference_status[1:0] === 2'b10, "the waiting root went out at the first core_clk edge after core_rst_n fell");
+    end
   endtask
 
   task automatic release_reset();
@@ -379,9 +543,14 @@ module tb_reset_skew;
     wait_until(off_grid($realtime + draw(1, 880)));
     core_rst_n = 1'b1;
     wait (!rst);
+    occupancy = 0;
   endtask
 
   int trials;
+  int root_trials;
+  int normal_done;
+  int root_done;
+  bit root_trial;
   int straddle_minimum;
 
   initial begin
@@ -390,6 +559,9 @@ module tb_reset_skew;
     end
     if (!$value$plusargs("trials=%d", trials)) begin
       trials = 400;
+    end
+    if (!$value$plusargs("root_trials=%d", root_trials)) begin
+      root_trials = trials / 2;
     end
     if (!$value$plusargs("straddle_minimum=%d", straddle_minimum)) begin
       straddle_minimum = trials / 3;
@@ -418,7 +590,15 @@ module tb_reset_skew;
       whole_snapshots[i] = 0;
       zero_snapshots[i] = 0;
       mixed_snapshots[i] = 0;
+      root_snapshots[i] = 0;
+      root_whole[i] = 0;
+      root_zero[i] = 0;
+      root_mixed[i] = 0;
+      root_lost[i] = 0;
     end
+    root_reset = 1'b0;
+    occupancy = 0;
+    sink_random = 1'b1;
     for (int i = 0; i < SINKS; i++) begin
       sink_delay[i] = 0;
     end
@@ -428,13 +608,16 @@ module tb_reset_skew;
     scan_en = 1'b0;
     start_request = 1'b0;
     start_height = 5'd0;
-    root_taken = 1'b0;
+    in_valid = 1'b0;
+    in_last = 1'b0;
+    dig_tready = 1'b0;
     element_errors = 2'd0;
     tlast_error = 1'b0;
     $display("seed %0d, %0d reset sinks, ring clock phase %0.2f ps", seed, SINKS, ring_phase);
     fork
       run_core_clock();
       run_ring_clock();
+      drive_sink();
     join_none
 
     // power-up with both resets, checking from the first snapshot after it
@@ -448,19 +631,33 @@ module tb_reset_skew;
     checking = 1'b1;
 
     // the RTL's reference reset lags by two edges, so the status is rebuilt no sooner than four after the release
-    for (int trial = 0; trial < trials; trial++) begin
+    normal_done = 0;
+    root_done = 0;
+    for (int trial = 0; trial < trials + root_trials; trial++) begin
+      root_trial = (normal_done == trials) || (root_done < root_trials && draw(1, trials + root_trials) <= root_trials);
       release_reset();
       core_cycles(draw(4, 40));
-      build_status(trial);
+      if (root_trial) begin
+        build_waiting_root();
+        root_done++;
+      end else begin
+        build_status(normal_done);
+        normal_done++;
+      end
       if (draw(0, 1) == 1) begin
         core_cycles(3);
-        skewed_reset();
+        skewed_reset(root_trial);
       end else begin
         streaming = 1'b1;
         fork
           error_stream();
         join_none
-        skewed_reset();
+        if (!root_trial && scenario == 0) begin
+          fork
+            digest_stream();
+          join_none
+        end
+        skewed_reset(root_trial);
         core_cycles(draw(0, 2));
         streaming = 1'b0;
       end
@@ -469,7 +666,7 @@ module tb_reset_skew;
     release_reset();
     repeat (40) @(posedge ring_clk);
 
-    $display("%0d resets, %0d with the capture at the aimed core_clk edge", trials, aimed_hits);
+    $display("%0d resets, %0d with the capture at the aimed core_clk edge", trials + root_trials, aimed_hits);
     $display("%0d snapshots: %0d in operation, %0d captured at the first core_clk edge after core_rst_n fell, %0d at the second, %0d from the third on",
              snapshots, kind_snapshots[KIND_LIVE], kind_snapshots[KIND_FIRST], kind_snapshots[KIND_SECOND], kind_snapshots[KIND_CLEARED]);
     for (int kind = KIND_FIRST; kind <= KIND_SECOND; kind++) begin
@@ -478,12 +675,19 @@ module tb_reset_skew;
     end
     $display("%0d snapshots straddled the reset (captured between the first and the last sink arrival, at least %0d required), %0d of them mixed",
              straddled_snapshots, straddle_minimum, straddled_mixed);
+    $display("root at the port in the cycle core_rst_n fell: %0d resets, %0d captures at the first edge (%0d whole), %0d at the second edge (%0d with the root counted, %0d cleared, %0d without the root, %0d mixed)",
+             root_trials, root_snapshots[KIND_FIRST], root_whole[KIND_FIRST], root_snapshots[KIND_SECOND], root_whole[KIND_SECOND],
+             root_zero[KIND_SECOND], root_lost[KIND_SECOND], root_mixed[KIND_SECOND]);
     check(straddled_snapshots >= straddle_minimum,
           $sformatf("at least %0d snapshots straddled the reset, %0d did", straddle_minimum, straddled_snapshots));
     check(kind_snapshots[KIND_SECOND] >= trials / 10,
           $sformatf("at least %0d captures at the second edge, %0d", trials / 10, kind_snapshots[KIND_SECOND]));
     check(kind_snapshots[KIND_CLEARED] >= trials / 4,
           $sformatf("at least %0d captures from the third edge on, %0d", trials / 4, kind_snapshots[KIND_CLEARED]));
+    check(root_snapshots[KIND_FIRST] >= root_trials / 10,
+          $sformatf("at least %0d captures at the first edge with a root at the port, %0d", root_trials / 10, root_snapshots[KIND_FIRST]));
+    check(root_snapshots[KIND_SECOND] >= root_trials / 3,
+          $sformatf("at least %0d captures at the second edge with a root at the port, %0d", root_trials / 3, root_snapshots[KIND_SECOND]));
     $display("%0d passed, %0d failed", passed, failed);
     finished = 1'b1;
     if (failed != 0) begin
