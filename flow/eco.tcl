@@ -442,6 +442,62 @@ if {$functional && [sta::worst_slack -max] < 0} {
   }
 }
 puts "eco: $sized drivers sized up for setup"
+
+# A setup miss that sizing leaves, at the end of a long wire from a gate: in run r17's global route the clock gate of
+# the digest port's output pair (u_digest_tx/u_gate_out) missed by 18.1 ps on dig_tready, where an AO22x2 beside the
+# port drove 64 um of wire to the gate's enable, which arrived with 81.6 ps of slew and so took 76.4 ps of setup. The
+# flow's repair changed nothing there. Where the driver is not a buffer or inverter (those are sized above), the
+# endpoint gets a BUFx12f of the driver's flavour of its own, placed at the driver, so that the buffer drives the long
+# wire. With placement estimates on that database this gained 9.4 ps (a BUFx6f 10 um along the way gained 7.4 ps, and
+# moving the AO22x2 to the gate lost 10.7 ps). Its effect shows only in the next pass, which reads the new wires'
+# extraction.
+set wire_slew [expr {[info exists ::env(VCB_ECO_WIRE_SLEW)] ? $::env(VCB_ECO_WIRE_SLEW) : 50}]
+set wire_reach 30.0
+set wire_count 0
+set wire_pins {}
+if {$functional && [sta::worst_slack -max] < 0} {
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend wire_pins [$end pin]
+  }
+}
+foreach pin $wire_pins {
+  set name [get_full_name $pin]
+  set slack [get_property $pin slack_max]
+  set pin_slew [get_property $pin slew_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$slack >= 0 || $pin_slew <= $wire_slew || $iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]]
+      || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [eco_iterm_xy $driver] dx dy
+  lassign [eco_iterm_xy $iterm] ex ey
+  set distance [expr {abs($ex - $dx) + abs($ey - $dy)}]
+  if {$distance <= $wire_reach * $dbu} {
+    continue
+  }
+  set bx [expr {$dx / double($dbu)}]
+  set by [expr {$dy / double($dbu)}]
+  set flavour L
+  regexp {_ASAP7_75t_(R|L|SL)$} [[[$driver getInst] getMaster] getName] -> flavour
+  set cell BUFx12f_ASAP7_75t_$flavour
+  incr wire_count
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list $bx $by] -buffer_name eco_wire_$wire_count -net_name eco_wire_net_$wire_count
+  puts [format "eco: %s: setup slack %.1f ps, %.1f ps of slew, %.1f um from %s: eco_wire_%d (%s) at %.2f %.2f" \
+    $name $slack $pin_slew [expr {$distance / double($dbu)}] [[$driver getInst] getName] $wire_count $cell $bx $by]
+}
+puts "eco: $wire_count endpoints buffered at the end of a long wire"
+
 # Hold. OpenROAD's repair judges a new buffer's delay by wire-load models once nets have changed (EST-0027), and it
 # buffers the driver's net, which other paths share. In run r13's first ECO it mended a 0.04 ps hold miss (out_valid
 # from dig_tready, which the sign-off read at +7.0 ps before the ECO) with a BUFx2 on the dig_tready port net, 42 ps
