@@ -672,9 +672,15 @@ proc eco_pins_without_access {log} {
   return [lsort -unique $pins]
 }
 
+# a pass that changes nothing keeps the route as it is: the router run over an unchanged layout still rerouted parts
+# of it (run r16's second functional pass, 31 minutes)
 set log $::env(VCB_ECO_LOG)
 set handled {}
-for {set round 1} {1} {incr round} {
+set rounds [expr {$touched + $neighbour_nets + [llength $changed] > 0 ? 4 : 0}]
+if {!$rounds} {
+  puts "eco: nothing changed, detailed route not run"
+}
+for {set round 1} {$round <= $rounds} {incr round} {
   if {![catch {detailed_route {*}$route_args} message]} {
     puts "eco: detailed route done in round $round"
     break
@@ -685,7 +691,7 @@ for {set round 1} {1} {incr round} {
       lappend pins $pin
     }
   }
-  if {$round >= 4 || ![llength $pins]} {
+  if {$round >= $rounds || ![llength $pins]} {
     error "eco: detailed route failed in round $round: $message"
   }
   foreach pin $pins {

@@ -168,6 +168,7 @@ and compares them. Each pass of the stage reads the routed extraction of the
 layout it starts from, splits by place the loads of each net whose slew comes
 within 5% of the limit (each new buffer at most 10 um from the driver), buffers a register clock pin whose slew is over 60 ps,
 sizes up the slowest buffer or inverter on the worst path of each setup miss,
+gives a setup miss at the end of a long wire from a gate a `BUFx12f` at that gate,
 gives each hold miss buffers at its own pin, and reroutes what changed; a pin
 that the router finds without an access point has its own net rerouted too.
 The second pass exists because the nets a pass adds carry no parasitics
@@ -182,8 +183,7 @@ had not seen. The third pass times the scan paths with `scan_en` and
 clock gate whose test enable is held at 1), and gives each scan input that
 misses hold `BUFx2` cells at its scan mux, off the functional path (run r16:
 three cells at two scan inputs, after which the sign-off passed). A pass
-that changes nothing still runs the detailed router over the whole layout (31
-minutes in run r16).
+that changes nothing leaves the route as it is.
 
 The global-route target is missed, so no layout of the block is signed off.
 Its cause is counted in
