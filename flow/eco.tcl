@@ -29,12 +29,15 @@ if {$functional} {
 } else {
   set ::env(VCB_TEST_PORTS_FREE) 1
 }
-set ::clock_tree_built 1
-source $::env(VCB_SDC)
-set_propagated_clock [all_clocks]
+# the SDC picks each port budget's reference register by its clock arrival when it is read, so the parasitics come
+# first: read before them, on run r17's second pass it picked a register whose routed arrival was 22 ps earlier, and
+# dig_tready's path to the digest port's clock gate read +22.4 ps where it has +0.5 ps
 foreach corner {slow fast} {
   read_spef -corner $corner $from/6_final.spef
 }
+set ::clock_tree_built 1
+source $::env(VCB_SDC)
+set_propagated_clock [all_clocks]
 
 proc eco_report {tag} {
   puts "eco: $tag"
