@@ -4,16 +4,11 @@ Integration notes
 The prover places 32 copies of ``vcb``, one behind each LDE pipeline. Every
 copy is the same flat macro of 199.26 x 166.05 um with the same views. These
 notes give what the top-level owner needs beyond the interface document
-(Interface of vcb). Release 1.3 is the routed layout of run r16, with the
-registered core reset of the status snapshot (commit 9101fc1); the sign-off
-command reads SIGNOFF PASS on it, but the block is not signed off while the
-project's global-route target is missed (Open items). The views and figures
-below are still those of release 1.2 (run r14, the RTL of commit 0ecd66f),
-which also read SIGNOFF PASS and missed the same target. Release 1.3's own
-views were written and compared in run r16 (within 2.5 ps of flat timing at
-every port group), but their figures are not yet carried into this table.
-Every figure below comes from run r14 unless it names another run. The figures that depend on the
-layout stand in one table under Figures.
+(Interface of vcb). Release 1.4 is the routed layout of run r17 (the RTL of
+commit 5d4f9d0). The sign-off command reads SIGNOFF PASS on it, but the block
+is not signed off while the project's global-route target is missed (Open
+items). Every figure below comes from run r17 unless it names another run.
+The figures that depend on the layout stand in one table under Figures.
 
 Views
 -----
@@ -67,28 +62,28 @@ at TT (0.70 V), the corner of the sign-off's power check.
 ============================================================= ==================== =======================
 figure                                                        value                run
 ============================================================= ==================== =======================
-mean ``core_clk`` insertion delay from the pin                314.0, 189.3         r14
-``core_clk`` insertion delay range in the views               220.4 to 418.7,      r14
-                                                              130.0 to 252.4
-``core_clk`` budget reference, early and late, with ``BUFx2`` 337.9 and 389.9,     r14
-                                                              192.8 and 221.4
-mean ``ring_clk`` insertion delay from the pin                159.7, 90.5          r14
+mean ``core_clk`` insertion delay from the pin                309.8, 187.9         r17
+``core_clk`` insertion delay range in the views               212.6 to 420.2,      r17
+                                                              126.6 to 244.9
+``core_clk`` budget reference, early and late, with ``BUFx2`` 334.0 and 385.7,     r17
+                                                              191.3 and 220.7
+mean ``ring_clk`` insertion delay from the pin                160.5, 91.0          r17
 time left for a ring link                                     3,334, 3,638         r08
-worst hold slack, LDE inputs                                  50.5, 10.5           r14
-worst hold slack, ``dig_tready``                              63.9, 15.9           r14
-worst hold slack, digest outputs                              67.5, 28.6           r14
-worst hold slack, ``lde_tready``                              149.2, 81.5          r14
-worst hold slack, ``done``                                    113.5, 60.8          r14
-worst hold slack, ring inputs, functional mode                34.2, 15.9           r14
-worst hold slack, ring inputs, shift mode                     124.8, 64.5          r14
-worst hold slack, ``scan_in``, shift mode                     21.8, 11.1           r14
-static IR drop, VDD and VSS                                   0.91% (6.4 mV),      r14
-                                                              1.14% (8.0 mV)
-power on the sustained workload, one copy                     66.4 mW, of which    r14
+worst hold slack, LDE inputs                                  63.3, 17.2           r17
+worst hold slack, ``dig_tready``                              67.2, 18.8           r17
+worst hold slack, digest outputs                              67.6, 27.8           r17
+worst hold slack, ``lde_tready``                              164.6, 88.7          r17
+worst hold slack, ``done``                                    110.5, 57.2          r17
+worst hold slack, ring inputs, functional mode                35.8, 16.4           r17
+worst hold slack, ring inputs, shift mode                     121.4, 62.9          r17
+worst hold slack, ``scan_in``, shift mode                     25.6, 14.2           r17
+static IR drop, VDD and VSS                                   0.92% (6.4 mV),      r17
+                                                              1.16% (8.1 mV)
+power on the sustained workload, one copy                     66.2 mW, of which    r17
                                                               47.4 mW in the SRAMs
-power on the sustained workload, 32 copies                    2.13 W               r14
-scan chain lengths in flip-flops                              679 (chains 0 to 3), r14
-                                                              678 (chains 4 to 15)
+power on the sustained workload, 32 copies                    2.12 W               r17
+scan chain lengths in flip-flops                              679 (chains 0 to 5), r17
+                                                              678 (chains 6 to 15)
 ============================================================= ==================== =======================
 
 The mean insertion delays from the pin are measured by
@@ -137,8 +132,8 @@ Clocks and resets
 ``core_clk`` (1.125 GHz) and ``ring_clk`` (250 MHz) are asynchronous. The port
 budgets count from the mean clock arrival at the block's registers, so the
 top-level tree must treat each copy's ``core_clk`` pin as a sink with the
-block's mean insertion delay from the pin (314.0 ps at SS and 189.3 ps at FF
-in run r14). The neighbour's registers are then clocked with the block's, and
+block's mean insertion delay from the pin (309.8 ps at SS and 187.9 ps at FF
+in run r17). The neighbour's registers are then clocked with the block's, and
 the budgets hold as the block's sign-off reads them.
 
 Both resets are asynchronous at the pin, active low, and are synchronized
@@ -166,13 +161,13 @@ routed net, pins and wire.
 condition                       SS                    FF
 =============================== ===================== =====================
 driver of the clock pins        ``BUFx2_ASAP7_75t_R`` ``BUFx2_ASAP7_75t_R``
-``core_clk`` slew at the pin    89.2 ps               40.3 ps
-input slews                     6, 12, 25, 50 ps      3, 6, 12, 25 ps
-``BUFx2`` slew at the data pins 10.7 to 46.6 ps       5.0 to 21.4 ps
+``core_clk`` slew at the pin    88.4 ps               39.8 ps
+input slews                     8, 16, 32, 64 ps      4, 8, 16, 32 ps
+``BUFx2`` slew at the data pins 10.7 to 54.1 ps       5.0 to 24.9 ps
 output loads                    1, 2, 4, 8 fF         1, 2, 4, 8 fF
 =============================== ===================== =====================
 
-The largest input slew covers ``dig_tready``, whose net carries 5.4 fF. The
+The largest input slew covers the slowest data pin at each corner. The
 constraint tables have no axis for the clock slew, so they hold for a clock
 pin whose slew is near the one in the table. Every figure counts from the arrival of
 the clock at the view's clock pin as a timer computes it from the driver and
@@ -201,14 +196,18 @@ The reset pins, ``test_mode`` and ``scan_en`` carry capacitance only. The
 block's own constraints bound the reset wire from each pin to its
 synchronizer.
 
-Timed in this way with the hand-off SDC, the views of run r14 give the flat
-port slacks within 1.5 ps in every port group at SS and FF (run record "r14:
-release 1.2, the scan-mux layout to SIGNOFF PASS", Own checks and views).
+Timed in this way with the hand-off SDC, the views of run r17 give the flat
+port slacks within 2.1 ps in every port group at SS and FF (run record "r17:
+release 1.4, the root's transfer seen without the reset gating", Own checks
+and views). At SS the late view gives ``dig_tready`` -0.2 ps of setup where
+flat timing gives +0.8 ps, so a top timed with the views reads that port as
+a miss by 0.2 ps.
 
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block alone. The hold slacks under Figures are what each port group
-keeps at the block level. Of the functional ports the LDE inputs keep least,
-10.5 ps at FF. ``scan_in``, timed in the shift mode, keeps 11.1 ps at FF.
+keeps at the block level. Of the functional ports the ring inputs keep
+least, 16.4 ps at FF. ``scan_in``, timed in the shift mode, keeps 14.2 ps at
+FF.
 
 Control ring
 ------------
@@ -237,9 +236,9 @@ net: 144 points on VDD and 133 on VSS (``signoff/power_sources.toml``, written
 by ``make power-sources``).
 
 The static drop limit of 3% per rail covers the block and the chip grid
-together, since their drops add. With the block's own drop in run r14, as
-given under Figures, the chip grid may drop 2.09% (14.6 mV) on VDD and 1.86%
-(13.0 mV) on VSS up to the block's M7 pins, at the M8 pitch above.
+together, since their drops add. With the block's own drop in run r17, as
+given under Figures, the chip grid may drop 2.08% (14.6 mV) on VDD and 1.84%
+(12.9 mV) on VSS up to the block's M7 pins, at the M8 pitch above.
 
 The power figures come from the workload run of the top-level testbench at
 the signed-off period, which sustains one row every 53.3 cycles.
@@ -270,12 +269,13 @@ through an SRAM.
 Open items
 ----------
 
-These misses of run r14 stay open.
+These misses of run r17 stay open.
 
 ======================================== ================================================
 item                                     figure
 ======================================== ================================================
-global-route congestion                  6.88% of M2 and 5.35% of M3 gcells above 90%,
+global-route congestion                  6.88% of M2 and 5.37% of M3 gcells above 90%,
                                          limit 2%, after twelve attempts
 DRC                                      run on 68 of the die's 340 windows only
+``dig_tready`` setup in the late SS view -0.2 ps with the hand-off SDC (flat timing +0.8 ps)
 ======================================== ================================================

@@ -6,61 +6,59 @@ leaf and reduces the leaves pairwise to a Merkle root, sending every digest of
 every level on its output stream. It is hardened as one flat ASAP7 macro at
 1.125 GHz with nine SRAMs, and the prover carries 32 copies.
 
-![vcb as routed in run r16 (release 1.3): SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r16_layout.png)
+![vcb as routed in run r17 (release 1.4): SRAMs in grey with their pin edges in black, standard cells coloured by module, block pins on the die edges](runs/r17_layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the layout of run r16 (`runs/r16_release.rst`). Its RTL
-(commit 9101fc1) differs from release 1.2's in one change after the freeze:
-the control registers' status bits and count, and the snapshot crossing's
-held copy, clear from the core reset registered once on `core_clk`. Before
-it, a core reset that met a snapshot capture could give the ring a status
-word or count that the core never held; now a snapshot captured as
-`core_rst_n` falls is the status from before the reset, whole, or the cleared
-one (Interface of vcb, Resets). The reset skew unit bench shows the old
-registers giving mixed snapshots and the new ones none.
+Release 1.4 is the layout of run r17 (`runs/r17_release.rst`). Its RTL
+(commit 5d4f9d0) differs from release 1.3's in one change: the status
+registers see the root's transfer as `out_valid & dig_tready`, without the
+reset gating of `dig_tvalid`. Before it, the asynchronously rising core
+reset reached busy and done through two gate paths, and a root at the port
+in the cycle in which `core_rst_n` fell could be counted by one of them and
+not the other; a snapshot captured at the second edge then showed the mixed
+word. Now such a root counts as sent in both (Interface of vcb, Resets). The
+reset skew unit bench shows the old `root_taken` giving mixed snapshots and
+the new one none.
 
-Run r16 built it in a fresh clone of main with an empty build folder:
-synthesis and placement at 9101fc1, the clock tree and route at b9b4732, the
-two functional ECO passes at db1544b and the shift pass at 99b45a5; no input
-of the flow to GDS changed after b9b4732 except RTL comments that keep their
-lines. The sign-off after the two functional passes read SIGNOFF FAIL on one
-hold miss at a scan input in the shift mode (-0.97 ps at SS), which those
-passes do not time; the shift pass gave the two scan inputs that it found
-short three `BUFx2` cells at their scan muxes. Its `make signoff
-SIGNOFF_ARGS=--record` then read SIGNOFF PASS (28 passed), and the release
-bars (`signoff run signoff/vcb.toml --release`), run once on the same layout,
-read SIGNOFF PASS (29 passed). Setup meets timing
-by 6.0 ps and hold by 7.6 ps in both modes at SS, TT and FF.
+Run r17 built it in a fresh clone of main with an empty build folder:
+synthesis to detailed route at 5d4f9d0 and the ECO stage at 55d1fd0, whose
+changes to the flow are in the ECO stage alone. Its `make signoff
+SIGNOFF_ARGS=--record` read SIGNOFF PASS (28 passed), and the release bars
+(`signoff run signoff/vcb.toml --release`), run once on the same layout,
+read SIGNOFF PASS (29 passed). Setup meets
+timing by 0.83 ps, at the digest port's output clock gate from
+`dig_tready`, and hold by 5.56 ps, in both modes at SS, TT and FF. The ECO
+stage's SDC-order fix (commit e72e856) came after the run and did not run
+in it; to rebuild release 1.4 exactly, run its flow at 55d1fd0.
 **The block is not signed off**, because the project's global-route target is
-missed: 6.76% of M2 gcells and 5.65% of M3 gcells stand above 90% usage,
-against 2%, so the project's own congestion check fails. That item, missed
-after twelve attempts (runs r02 to r13), stands in `signoff/pending`.
-SIGNOFF PASS is the sign-off command's verdict only.
+missed: 6.88% of M2 gcells and 5.37% of M3 gcells stand above 90% usage,
+against 2%, so the project's own congestion check
+fails. That item, missed after twelve attempts (runs r02 to r13), stands in
+`signoff/pending`. SIGNOFF PASS is the sign-off command's verdict only.
 
-The hand-off views of release 1.3 were written from its layout and the
-sign-off's extraction, one OpenROAD session for each corner: an early and a
-late Liberty view at each of SS and FF, characterised from the block's own
-flat timing with the block's derates and the clock pin's driver. In run r16's
-`make signoff` the characterisation first stopped, because the driver's slew
-at one data input (62.4 ps at SS, 28.4 ps at FF) lay outside the input slews
-that `scripts/liberty_view.tcl` characterised (6 to 50 ps and 3 to 25 ps);
-with 8 to 64 ps and 4 to 32 ps (commit e7c19a9, `runs/r16_release.rst`)
-`make -j4 views` and `make -j4 -k check-views check-views-fails` passed on
-the same layout: the Liberty views lie within 2.5 ps of the flat timing at
-every port group (`dig_tready` hold at SS the largest), against a tolerance
-of 5 ps, the abstract and the hand-off SDCs match the layout and the
-sign-off's port checks, and each spoiled copy fails. `scan_in` reaches no
-timing check in the functional mode behind its scan mux, so it is a pin
-without arcs in the views; the comparison accepts that only where flat
-timing has no path either. The integration notes' figures are still
-release 1.2's (run r14).
+The hand-off views of release 1.4 were written from its layout and the
+sign-off's extraction in the same `make signoff`, one OpenROAD session for
+each corner: an early and a late Liberty view at each of SS and FF,
+characterised from the block's own flat timing with the block's derates and
+the clock pin's driver. `make -j4 -k check-views check-views-fails` passed:
+the Liberty views lie within 2.1 ps of the flat timing at every port group
+(`dig_tready` hold at SS the largest), against a tolerance of 5 ps, the
+abstract and the hand-off SDCs match the layout and the sign-off's port
+checks, and each spoiled copy fails. `scan_in` reaches no timing check in the
+functional mode behind its scan mux, so it is a pin without arcs in the
+views; the comparison accepts that only where flat timing has no path
+either. The late SS view gives `dig_tready` -0.2 ps of setup with the
+hand-off SDC, where flat timing gives +0.8 ps, so a top timed with the views
+reads a miss there. The integration notes' figures are release 1.4's (run
+r17).
 
-Release 1.2 (run r14, `runs/r14_release.rst`, commit c07e6a6, the RTL of
-0ecd66f, setup +3.1 ps, hold +0.85 ps) and release 1.1 (run r10,
-`runs/r10_release.rst`, `SDFHx1`, commit c3d4ac4) are rebuilt from their
-commits. Both read SIGNOFF PASS and missed the same global-route target, so
-neither is signed off.
+Release 1.3 (run r16, `runs/r16_release.rst`, commit 99b45a5, the RTL of
+9101fc1, setup +6.0 ps, hold +7.6 ps), release 1.2 (run r14,
+`runs/r14_release.rst`, commit c07e6a6, the RTL of 0ecd66f, setup +3.1 ps,
+hold +0.85 ps) and release 1.1 (run r10, `runs/r10_release.rst`, `SDFHx1`,
+commit c3d4ac4) are rebuilt from their commits. All three read SIGNOFF PASS
+and missed the same global-route target, so none is signed off.
 
 To rebuild a layout from a clean checkout, with the locked limits in place
 for `signoff lock`:
@@ -82,40 +80,41 @@ The RTL is frozen as of run r05: `ENGINES` = 3, 46,301 cells at synthesis
 um (33,087 um2), which gives 45.6% utilization at placement and 48.2% with
 the tree, repair and ECO buffers with `SDFHx1` (run r10), and 47.6% and 49.7%
 with the scan muxes of release 1.2 (run r14). From here on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. One
-such change has been made, the registered core reset of commit 9101fc1 (a
-review of the reset paths); main's RTL gives 46,300 cells at synthesis (46,291
-by the sign-off's count, 43,394 logic cells), 47.6% at placement and 49.7%
-with the buffers (run r16). The
+reason from a report, a review or a failing test, named in its commit. Two
+such changes have been made, both from a review of the reset paths: the
+registered core reset of commit 9101fc1, and the root's transfer seen by the
+status registers without the reset gating of `dig_tvalid` (commit 5d4f9d0).
+Main's RTL gives 46,302 cells at synthesis (46,293 by the sign-off's count,
+43,395 logic cells), 47.6% at placement and 49.5% with the buffers (run r17). The
 locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are those of release 1.3, from run r16 (`runs/r16_release.rst`),
-unless marked; release 1.2's are in `runs/r14_release.rst`.
+Figures are those of release 1.4, from run r17 (`runs/r17_release.rst`),
+unless marked; release 1.3's are in `runs/r16_release.rst`.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| core_clk setup, both modes, SS/TT/FF | no negative slack | +6.0 ps (func, SS) | met |
-| hold, both modes, SS/TT/FF | no negative slack | +7.6 ps (shift, FF), +8.3 ps (func, FF), +20.2 ps (shift, SS, after the shift pass's buffers), +32.8 ps (func, SS) | met |
-| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 38.5 ps (limit 44.4); slew 30.4 ps | met |
-| electrical | Liberty's slew and capacitance | worst net slew 300.6 ps at SS, 297.5 ps at FF (limit 320) | met |
-| cells at synthesis | about 50,000 | 46,300 | met |
+| core_clk setup, both modes, SS/TT/FF | no negative slack | +0.83 ps (func, SS) | met |
+| hold, both modes, SS/TT/FF | no negative slack | +5.56 ps (func, FF), +7.4 ps (shift, FF), +22.3 ps (func, SS), +25.6 ps (shift, SS, after the shift pass's buffers) | met |
+| clocks | port skew within 5% of the period; clock-pin slew at most 60 ps | port skew 31.7 ps (limit 44.4); slew 42.3 ps | met |
+| electrical | Liberty's slew and capacitance | worst net slew 293.6 ps at SS, 288.5 ps at FF (limit 320) | met |
+| cells at synthesis | about 50,000 | 46,302 | met |
 | engines | 3 to 5 | 3 | met |
 | cycles_per_row * engines | at most 160 | 53.3333 * 3 = 160.0 (bench `test=workload`) | met |
 | latency, complete message to port | at most 84 cycles | at most 83 cycles port to port for the root and right children, asserted by the top bench and the tree unit bench | met in the bench |
 | outline | width 1.2 x height, 46% utilization | 199.26 x 166.05 um (33,087 um2), 47.6% placed | met |
-| SLVT share | at most 28% of cells | 18.4% of 62,819 cells (final layout) | met |
-| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 6.76%, M3 5.65%, M4 0.77%, M5 0.83%; release 1.2 (r14) M2 6.88%, M3 5.35%; release 1.1 (r10) M2 9.31%, M3 5.45%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after twelve attempts, pending |
+| SLVT share | at most 28% of cells | 18.7% of 61,629 cells (final layout) | met |
+| global route | no overflow; at most 2% of gcells above 90% on M2 to M5 | no overflow; M2 6.88%, M3 5.37%, M4 0.84%, M5 0.93%; release 1.3 (r16) M2 6.76%, M3 5.65%; release 1.2 (r14) M2 6.88%, M3 5.35%; release 1.1 (r10) M2 9.31%, M3 5.45%; best trial (r11c) M2 6.44%, M3 4.64%, outside the utilization target | missed after twelve attempts, pending |
 | scan | 16 chains within 5%, none ending on a synchronizer's first stage | 678 to 679 flip-flops, 0.15% apart; shift simulation of the final netlist passes | met |
 | reset | no control output unknown after reset | passes on the synthesized netlist | met |
-| static IR drop | at most 3% per rail | 1.15% (8.1 mV), fed at the assumed M8 crossings | met |
-| power | on the workload at the signed-off period | 66.4 mW at TT, 47.4 mW of it the macros' stated power | measured |
+| static IR drop | at most 3% per rail | 1.16% (8.1 mV), fed at the assumed M8 crossings | met |
+| power | on the workload at the signed-off period | 66.2 mW at TT, 47.4 mW of it the macros' stated power | measured |
 | DRC, LVS | sign-off decks | 0 violations on 68 of 340 windows; LVS by tracing metal to pins | met as far as run |
 | coverage | 90% of lines and branches | 99.55% and 99.37% | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
 | gate-level, equivalence, RTL match, crossings, structure | sign-off checks | pass; RTL match proves 34,014 of 34,030 points and rests 16 on random cycles (Status) | met |
-| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty within 2.5 ps at every port group, SS and FF, early and late (views of run r16, characterised with the input slews widened after the first attempt stopped) | met |
+| hand-off views | abstract, stream and SDC match the layout; Liberty matches flat timing within 5 ps | abstract and SDC match; Liberty within 2.1 ps at every port group, SS and FF, early and late (views of run r17) | met |
 
 ## Layout of the repository
 
@@ -203,11 +202,11 @@ vertical while M5 stays near 1%.
 Not checked: DRC outside the 68 sampled windows, antenna rules (the kit has
 none), and the SRAMs' insides (black boxes taken as their LEF pins). The
 sign-off's crossing search, which covered the functional mode only for
-release 1.1 (run r10), covered the shift mode too for releases 1.2 and 1.3 (runs r14 and r16):
+release 1.1 (run r10), covered the shift mode too for releases 1.2 to 1.4 (runs r14, r16 and r17):
 no crossing unlisted and no register clocked outside the SDC's clocks.
 
 Not fully checked: the sign-off's comparison of the synthesized netlist with
-the RTL proves 34,014 of its 34,030 compare points (run r16) and rests the other 16
+the RTL proves 34,014 of its 34,030 compare points (runs r16 and r17) and rests the other 16
 (tile-buffer data bits 31 and 63 of each bank, which the write data holds at
 0) on 64 random runs of 20,000 cycles, so the table's "pass" for it is not a
 full proof. The Liberty views cover the functional mode only; the shift mode

@@ -39,6 +39,10 @@ and routes at b9b4732 (two stops of the clock-tree hook mended), both ECO
 passes and the first sign-off (SIGNOFF FAIL) at db1544b (a first pair of
 passes with the split rule of b9b4732 was stopped in its second pass), then
 the ECO stage's shift pass and the second sign-off at 99b45a5.
+r17 is one ``make signoff`` in a fresh clone of main with an empty build
+folder, with the RTL of commit 5d4f9d0: synthesis to detailed route at
+5d4f9d0, then the three ECO passes, the sign-off, own checks and views at
+55d1fd0, which changed only the ECO stage among the flow's inputs.
 r05 was built in a clean
 checkout, each stage from the commit current when it started: placement from
 caca283, clock tree and routing from 2a3bc5b, sign-off from 5f5868c; no input
@@ -62,3 +66,4 @@ of an earlier stage changed after it ran. Its RTL is that of commit 0ecd66f.
 | r14 | release 1.2: the ECO stage's second pass on r13's fourth round (one buffer sized up), whole sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS), own checks and views | +3.1 (func, SS) | 0 | +0.85 (shift, FF) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r14](r14_release.rst) |
 | r15 | release 1.2 repeated from r13's route in a fresh clone: both ECO passes (layout equal to r14's line for line), whole sign-off (SIGNOFF PASS, figures equal to r14's), own checks and views | +3.1 (func, SS) | 0 | +0.85 (shift, FF) | 0; M2 6.88%, M3 5.35% above 90% | 0 on 68 of 340 windows | 8,762 | [r15](r15_repeat.rst) |
 | r16 | release 1.3, main's RTL with the registered core reset of the status snapshot: synthesis to GDS, two functional ECO passes (split buffers within 10 um of their drivers), sign-off (SIGNOFF FAIL: hold at scan_in[14] in the shift mode, -0.97 ps at SS), the ECO stage's shift pass (3 buffers at two scan inputs), sign-off (SIGNOFF PASS) | +6.0 (func, SS) | 0 | +7.6 (shift, FF); -0.97 (shift, SS) before the shift pass | 0; M2 6.76%, M3 5.65% above 90% | 0 on 68 of 340 windows | 8,776 | [r16](r16_release.rst) |
+| r17 | release 1.4, main's RTL with the root's transfer taken before the reset gating of dig_tvalid: synthesis to GDS (global route -18.1 ps at the digest port's clock gate, detailed route clean), two functional ECO passes (six split buffers; the second changed nothing and left the route), the shift pass (3 buffers at one scan input), sign-off (SIGNOFF PASS) | +0.83 (func, SS) | 0 | +5.56 (func, FF) | 0; M2 6.88%, M3 5.37% above 90% | 0 on 68 of 340 windows | 8,683 | [r17](r17_release.rst) |
