@@ -451,7 +451,7 @@ puts "eco: $sized drivers sized up for setup"
 # port drove 64 um of wire to the gate's enable, which arrived with 81.6 ps of slew and so took 76.4 ps of setup. The
 # flow's repair changed nothing there. Where the driver is not a buffer or inverter (those are sized above), the
 # endpoint gets a BUFx12f of the driver's flavour of its own, placed at the driver, so that the buffer drives the long
-# wire. With placement estimates on that database this gained 9.4 ps (a BUFx6f 10 um along the way gained 7.4 ps, and
+# wire. With placement estimates on that database this gained 9.3 ps (a BUFx6f 10 um along the way gained 7.4 ps, and
 # moving the AO22x2 to the gate lost 10.7 ps). Its effect shows only in the next pass, which reads the new wires'
 # extraction.
 set wire_slew [expr {[info exists ::env(VCB_ECO_WIRE_SLEW)] ? $::env(VCB_ECO_WIRE_SLEW) : 50}]

@@ -168,7 +168,7 @@ Weaknesses found and not mended
   of setup, where flat timing gives +0.8 ps (the comparison's tolerance is
   5 ps, so it passes). A top timed with the views reads that port as a miss.
 * The ECO stage's step for a long wire was judged only with placement
-  estimates on the global-route database (9.4 ps gained there); it has not
+  estimates on the global-route database (9.3 ps gained there); it has not
   acted on a routed layout.
 * The SDC-order fix (e72e856) was judged on the second pass's layout in one
   session; no pass of the stage has run with it.

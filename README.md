@@ -90,8 +90,10 @@ locked limits hold the outline as a goal (die area 33,080 to 33,095 um2).
 
 ## Targets
 
-Figures are those of release 1.4, from run r17 (`runs/r17_release.rst`),
-unless marked; release 1.3's are in `runs/r16_release.rst`.
+Figures are those of release 1.4, from run r17 (`runs/r17_release.rst`; RTL
+of commit 5d4f9d0, flow and sign-off at 55d1fd0), unless marked; release
+1.3's are in `runs/r16_release.rst`. The state column says which targets are
+met and which stay open.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
